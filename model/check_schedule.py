@@ -106,8 +106,8 @@ def check_row(schedule, findings):
     by_word = {(e["row"], e["col"]): e for e in schedule["elements"]}
 
     # Vectoring reads and the diagonal step
-    if vectoring[0]["stage3"] != schedule["issue"] + 1:
-        findings.fail("vectoring input", f"row x vector loaded at the end of {schedule['issue']} but diagonal 0 "
+    if vectoring[0]["stage3"] != schedule["row_load"] + 1:
+        findings.fail("vectoring input", f"row x vector loaded at the end of {schedule['row_load']} but diagonal 0 "
                       f"stage 3 at {vectoring[0]['stage3']}")
     for diag, entry in sorted(vectoring.items()):
         if entry["read"] != entry["stage3"] - 2:
@@ -147,8 +147,8 @@ def check_row(schedule, findings):
                           f"diagonal {i} writes entry {broadcasts[i]['entry']}")
 
         if i == 0:
-            if load <= schedule["issue"]:
-                findings.fail("x order", f"word (0, {j}) loads x at {load}, row x vector loaded at the end of {schedule['issue']}")
+            if load <= schedule["row_load"]:
+                findings.fail("x order", f"word (0, {j}) loads x at {load}, row x vector loaded at the end of {schedule['row_load']}")
         elif (i - 1, j) in by_word:
             previous = by_word[(i - 1, j)]["read"]
             if load < previous + X_WRITE_OFFSET + 1:
@@ -185,7 +185,7 @@ def replay(schedule, findings, row_count):
     """Run row_count rows in absolute cycles, the last one followed by back-substitution."""
     frame = schedule["frame"]
     latency = schedule["write_latency"]
-    row_load = schedule["issue"]
+    row_load = schedule["row_load"]
     slots = schedule["slots"]
     broadcasts = {w["diag"]: w for w in schedule["cs_writes"]}
 
@@ -264,7 +264,7 @@ def check_file(path, row_count):
     findings = Findings()
     try:
         schedule = json.loads(pathlib.Path(path).read_text())
-        for key in ("rot_cells", "frame", "write_latency", "slots", "cs_entries", "issue",
+        for key in ("rot_cells", "frame", "write_latency", "slots", "cs_entries", "row_load",
                     "vectoring", "elements", "cs_writes", "backsub_start"):
             if key not in schedule:
                 raise KeyError(key)

@@ -312,7 +312,7 @@ def assemble(rot_cells, frame, owner, reads, entry, count):
         "slots": slots,
         "column_slots": column_slots,
         "cs_entries": count,
-        "issue": ROW_LOAD,
+        "row_load": ROW_LOAD,
         "vectoring": [{"diag": i, "read": stage3(i) - 2, "stage3": stage3(i)} for i in range(DIAGONALS)],
         "elements": elements,
         "cs_writes": [{"diag": i, "cycle": stage3(i) + CS_WRITE_OFFSET, "entry": entry[i]}
@@ -377,7 +377,7 @@ def verify(schedule):
             fail(f"({i}, {j}) bypass flag")
         if load - broadcast >= frame:
             fail(f"({i}, {j}) coefficients outlive the frame")
-        if i == 0 and load < schedule["issue"] + 1:
+        if i == 0 and load < schedule["row_load"] + 1:
             fail(f"(0, {j}) loads before its row is loaded")
         if i > 0 and load < by_word[(i - 1, j)]["read"] + X_WRITE_OFFSET + 1:
             fail(f"({i}, {j}) loads x before it is written")
@@ -404,9 +404,9 @@ def verify(schedule):
     for j in range(1, Z_COLUMN + 1):
         column_last = max(by_word[(i, j)]["read"] for i in range(min(j, DIAGONALS)))
         count = schedule["column_slots"][j]
-        if count > schedule["slots"] or count * frame + schedule["issue"] <= column_last + X_WRITE_OFFSET:
+        if count > schedule["slots"] or count * frame + schedule["row_load"] <= column_last + X_WRITE_OFFSET:
             fail(f"too few x-file slots for column {j}")
-    if schedule["backsub_start"] + schedule["issue"] <= last_read + WRITE_LATENCY:
+    if schedule["backsub_start"] + schedule["row_load"] <= last_read + WRITE_LATENCY:
         fail("back-substitution starts before the last write")
     return True
 
@@ -464,9 +464,9 @@ def package_text(schedules):
     scalar_function("frame_length", lambda s: s["frame"])
     scalar_function("slot_count", lambda s: s["slots"])
     scalar_function("cs_entry_count", lambda s: s["cs_entries"])
-    scalar_function("row_load_cycle", lambda s: s["issue"])
+    scalar_function("row_load_cycle", lambda s: s["row_load"])
     scalar_function("backsub_start_cycle", lambda s: s["backsub_start"])
-    scalar_function("row_ages", lambda s: (s["issue"] + s["backsub_start"]) // s["frame"] + 1)
+    scalar_function("row_ages", lambda s: (s["row_load"] + s["backsub_start"]) // s["frame"] + 1)
     scalar_function("write_latency", lambda s: s["write_latency"])
     scalar_function("row_tag_modulus", lambda s: math.lcm(*[n for n in s["column_slots"] if n]))
 

@@ -11,7 +11,7 @@ module fpe_regressor (
   input  logic [10:0]           cfg_rows,
 
   output logic                  row_ready,
-  input  logic                  row_issue,
+  input  logic                  row_taken,
   output logic [16:0][31:0]     row_x,
   output logic                  reads_done,
 
@@ -37,7 +37,7 @@ module fpe_regressor (
   logic gate_enable;
   logic clk;
 
-  assign gate_enable = clock_enable || rst || load || row_issue || state == FETCH || state == DRAIN;
+  assign gate_enable = clock_enable || rst || load || row_taken || state == FETCH || state == DRAIN;
 
   fpe_clock_gate u_clock_gate (
     .clk         (clk_core),
@@ -96,7 +96,7 @@ module fpe_regressor (
           end
         end
         READY: begin
-          if (row_issue) begin
+          if (row_taken) begin
             rows_left <= rows_left - 11'd1;
             if (last_row) begin
               state <= IDLE;
@@ -202,7 +202,7 @@ module fpe_regressor (
   // Check the handshake
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!row_issue || row_ready);
+      assert (!row_taken || row_ready);
     end
   end
 

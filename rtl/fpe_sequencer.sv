@@ -43,7 +43,7 @@ module fpe_sequencer
   // Regressor
   output logic                         regressor_clock_enable,
   output logic                         regressor_load,
-  output logic                         row_issue,
+  output logic                         row_taken,
   input  logic                         row_ready,
   input  logic                         reads_done,
 
@@ -384,13 +384,13 @@ module fpe_sequencer
     if (rst) begin
       diag_valid <= 1'b0;
       cs_write <= 1'b0;
-      row_issue <= 1'b0;
+      row_taken <= 1'b0;
       row_load <= 1'b0;
       backsub_start <= 1'b0;
     end else begin
       diag_valid <= running && vectoring[0] && age_valid[vectoring_age];
       cs_write <= running && coefficient[0] && age_valid[coefficient_age];
-      row_issue <= running && phase == 8'(ROW_LOAD) && age_valid[0];
+      row_taken <= running && phase == 8'(ROW_LOAD) && age_valid[0];
       row_load <= running && phase == 8'(ROW_LOAD) && age_valid[0];
       backsub_start <= backsub_due;
     end
@@ -550,7 +550,7 @@ module fpe_sequencer
     if (!rst && diag_valid && !x_from_regressor) begin
       assert (step_found);
     end
-    if (!rst && row_issue) begin
+    if (!rst && row_taken) begin
       assert (row_ready);
     end
   end

@@ -53,7 +53,7 @@ module array_tb #(
   // Regressor stand-in
   logic              regressor_clock_enable;
   logic              regressor_load;
-  logic              row_issue;
+  logic              row_taken;
   logic              row_ready = 1'b0;
   logic              reads_done = 1'b0;
   logic [16:0][31:0] row_x;
@@ -67,7 +67,7 @@ module array_tb #(
       row_ready <= 1'b0;
       reads_done <= 1'b0;
       row_delay <= 25;
-    end else if (row_issue) begin
+    end else if (row_taken) begin
       row_ready <= 1'b0;
       row_delay <= next_row == late_row ? 100 : 30;
     end else if (row_delay > 0) begin
@@ -161,7 +161,7 @@ module array_tb #(
     .cap_in_reset            (1'b0),
     .regressor_clock_enable  (regressor_clock_enable),
     .regressor_load          (regressor_load),
-    .row_issue               (row_issue),
+    .row_taken               (row_taken),
     .row_ready               (row_ready),
     .reads_done              (reads_done),
     .vectoring_clock_enable  (vectoring_clock_enable),

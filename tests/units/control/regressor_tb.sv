@@ -20,7 +20,7 @@ module regressor_tb;
   logic [3:0]       cfg_delay = '0;
   logic [10:0]      cfg_rows = '0;
   logic             row_ready;
-  logic             row_issue = 1'b0;
+  logic             row_taken = 1'b0;
   logic [16:0][31:0] row_x;
   logic             reads_done;
   logic [1:0]       fwd_read_enable;
@@ -39,7 +39,7 @@ module regressor_tb;
     .cfg_delay       (cfg_delay),
     .cfg_rows        (cfg_rows),
     .row_ready       (row_ready),
-    .row_issue       (row_issue),
+    .row_taken       (row_taken),
     .row_x           (row_x),
     .reads_done      (reads_done),
     .fwd_read_enable (fwd_read_enable),
@@ -222,9 +222,9 @@ module regressor_tb;
       if (row == count - 1) begin
         reads_closed = 1'b1;
       end
-      row_issue = 1'b1;
+      row_taken = 1'b1;
       @(negedge clk_core);
-      row_issue = 1'b0;
+      row_taken = 1'b0;
       if (spacing_mode == 1 && $urandom_range(7) == 0) begin
         clock_enable = ~clock_enable;
       end
