@@ -1,0 +1,83 @@
+# Scan shift mode
+
+# Clocks
+# The tester drives all three clock pins at 25 MHz with aligned rising edges.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_axi -period 40.0 [get_ports clk_axi]
+create_clock -name clk_cap -period 40.0 [get_ports clk_cap]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_axi clk_cap}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_axi clk_cap}]
+
+# The core and register clocks keep the functional pin skew of 300 ps between them.
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -hold 0.30
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -hold 0.30
+
+# Test controls
+# Shift holds the scan enable high, and test mode opens every clock gate and bypasses the
+# reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds every reset released while it shifts.
+set_case_analysis 1 [get_ports {rst_core_n rst_axi_n rst_cap_n}]
+
+# Drivers and loads
+set capture_inputs [get_ports {cap_valid cap_data[*]}]
+set coefficient_outputs [get_ports {coef_valid coef_data[*]}]
+set register_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*]
+  s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
+set register_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+  s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+# Chain 0 shifts on clk_cap, chain 1 on clk_axi and chains 2 to 15 on clk_core.
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+  scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
+  scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}[at_mean_arrival clk_cap] -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}[at_mean_arrival clk_cap] -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}[at_mean_arrival clk_axi] -max 10.0 [get_ports {scan_in[1]}]
+set_input_delay {*}[at_mean_arrival clk_axi] -min 0.0 [get_ports {scan_in[1]}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 10.0 $core_scan_in
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_scan_in
+set_output_delay {*}[at_mean_arrival clk_cap] -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival clk_cap] -min 0.0 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival clk_axi] -max 10.0 [get_ports {scan_out[1]}]
+set_output_delay {*}[at_mean_arrival clk_axi] -min 0.0 [get_ports {scan_out[1]}]
+set_output_delay {*}[at_mean_arrival clk_core] -max 10.0 $core_scan_out
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_scan_out
+
+# Functional ports
+# Functional pins keep their budgets on the test clocks, so that no port goes unconstrained.
+set_input_delay {*}[at_mean_arrival clk_cap] -max 6.5 $capture_inputs
+set_input_delay {*}[at_mean_arrival clk_cap] -min 0.0 $capture_inputs
+set_output_delay {*}[at_mean_arrival clk_cap] -max 6.5 [get_ports cap_credit]
+set_output_delay {*}[at_mean_arrival clk_cap] -min 0.0 [get_ports cap_credit]
+set_input_delay {*}[at_mean_arrival clk_core] -max 3.8 [get_ports coef_ready]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports coef_ready]
+set_output_delay {*}[at_mean_arrival clk_core] -max 3.8 $coefficient_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $coefficient_outputs
+set_input_delay {*}[at_mean_arrival clk_axi] -max 8.5 $register_inputs
+set_input_delay {*}[at_mean_arrival clk_axi] -min 0.0 $register_inputs
+set_output_delay {*}[at_mean_arrival clk_axi] -max 8.5 $register_outputs
+set_output_delay {*}[at_mean_arrival clk_axi] -min 0.0 $register_outputs
+
+# Crossings between clk_core and clk_cap
+# The capture clock stays asynchronous to the core clock outside the shift itself, so the
+# synchronizer paths keep the functional bound of one destination period and no hold check.
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_clocks clk_cap]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cap]
+set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk_cap] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_cap] -to [get_clocks clk_core]
