@@ -63,3 +63,8 @@ ci-place: report check-floorplan test-check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Continuous-integration checks, as .ci/run calls them
+.PHONY: ci
+ci:
+	scripts/ci.sh
