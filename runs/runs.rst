@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run of the flow. Slack is at the slow corner in ns, hold at the
+fast corner. Each run that decided something has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area um2
+     - Record
+   * - 1
+     - 98eae80 / 2bc2445
+     - detailed placement
+     - -0.143
+     - -0.21
+     - -0.52 (ideal clocks)
+     - not routed
+     - not routed
+     - 66,206
+     - 960,952
+     - r01_first_placement.rst
