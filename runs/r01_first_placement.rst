@@ -59,6 +59,13 @@ cells, and the block has fifteen multipliers. The locked cell limit binds the
 synthesised netlist at 1.5 times 64,000, so this count passes it, but the
 outline grew from the plan's 1,890 x 1,350 um to 2,121 x 1,516 um.
 
+ROT_CELLS stays at 2. One cell would come nearer the planned count (about
+50,000 placed cells by the same unit figures), but the schedule generator finds
+no 152-cycle frame for one cell, only 166, so a row would take 166 cycles and a
+512-row solve about 85,000. The specification's goals of 76 cycles a row and
+40,000 cycles a solve bind, and only two or three cells meet them. Three cells
+would add a further 15,000 cells.
+
 Next
 ----
 
