@@ -511,7 +511,7 @@ module fpe_sequencer
     for (int index = 0; index < ROT_CELLS; index++) begin
       if (read_enable[index] && read_diagonal[index]) begin
         step_read = 1'b1;
-        step_read_diagonal = read_column[index][3:0];
+        step_read_diagonal = 4'(read_column[index]);
         step_read_tag = read_row_tag[index];
       end
     end
