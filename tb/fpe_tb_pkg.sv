@@ -62,8 +62,6 @@ package fpe_tb_pkg;
   int  send_gap_percent = 0;
   bit  send_junk = 0;
   int  sender_release_delay = 0;
-  int  sender_beats = 0;
-  int  sender_credits_seen = 0;
 
   // Coefficient sink control and results
   // Expected beats hold {mask, value}; a zero mask bit is not compared

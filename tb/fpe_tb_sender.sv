@@ -56,11 +56,8 @@ module fpe_tb_sender (
         // Count credits one cycle after they arrive
         credits += arriving;
         arriving = cap_credit ? 1 : 0;
-        if (cap_credit) begin
-          sender_credits_seen++;
-          if (checks_enabled && since_release < WRITER_CREDIT_WAIT)
-            fail($sformatf("cap_credit %0d clk_cap cycles after rst_cap_n release, before the writer's wait", since_release));
-        end
+        if (checks_enabled && cap_credit && since_release < WRITER_CREDIT_WAIT)
+          fail($sformatf("cap_credit %0d clk_cap cycles after rst_cap_n release, before the writer's wait", since_release));
         if (checks_enabled && credits + arriving > MOST_CREDITS)
           fail($sformatf("sender holds %0d credits, more than %0d", credits + arriving, MOST_CREDITS));
 
@@ -69,7 +66,6 @@ module fpe_tb_sender (
           cap_valid = 1;
           cap_data = link_samples[send_next];
           send_next++;
-          sender_beats++;
           credits--;
           if (send_next >= send_total)
             send_active = 0;

@@ -114,9 +114,8 @@
     int index [2];
     bit good;
     realtime first_start, second_start;
-    int beats_before, valid_count_before, second_valid_count;
+    int beats_before, valid_count_before;
     longint cycles;
-    logic [31:0] data;
     good = 1;
     need("large_delta", index[0], good);
     need("short", index[1], good);
@@ -558,7 +557,6 @@
   // A solve whose set stays in the send buffer with coef_ready low
   task automatic solve_checked_stalled(input int index);
     realtime start_time;
-    longint cycles;
     int valid_count_before;
     valid_count_before = first_valid_count;
     start_solve(index, start_time);
@@ -577,7 +575,6 @@
 
   // Write ARM in the first clk_axi cycle after rst_core_n is released
   task automatic arm_after_core_reset(input int index);
-    logic [31:0] status;
     reg_write(ADDRESS_CONTROL, CONTROL_ARM, 4'hF, -1);
     if (last_write_response == RESPONSE_OKAY) begin
       note("ARM just after the core reset was accepted");
@@ -617,7 +614,7 @@
     logic [11:0] read_only [5] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_SOLVE_CYCLES, ADDRESS_COEF, ADDRESS_COEF + 12'h3C};
     logic [11:0] together [5] = '{ADDRESS_ROWS, ADDRESS_DELTA, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET, ADDRESS_FORGET};
     good = 1;
-    need("underflow", index[0], good);
+    need("large_delta", index[0], good);
     if (!good)
       return;
     power_on();
@@ -748,20 +745,22 @@
     expect_quiet("after a solve across rst_axi_n");
     expect_events_now("after a solve across rst_axi_n");
 
-    // rst_axi_n in each cycle of a START write
+    // rst_axi_n in each cycle of a START write. The reset takes effect three clk_axi edges
+    // after the pin, so the write is presented from four cycles before the pin to three after.
     for (int position = 0; position < 8; position++) begin
       int beats_at_start;
-      note($sformatf("rst_axi_n %0d clk_axi cycles into a START write", position));
+      note($sformatf("START write presented %0d clk_axi cycles from rst_axi_n", position - 3));
       program_case(index[0]);
       push_expected(index[0]);
       beats_at_start = beats_received;
       valid_count_before = first_valid_count;
       fork
-        reg_write(ADDRESS_CONTROL, CONTROL_START);
         begin
-          axi_tick();
-          repeat (position) @(posedge clk_axi);
-          @(negedge clk_core);
+          repeat (position) axi_tick();
+          reg_write(ADDRESS_CONTROL, CONTROL_START, 4'hF, -1);
+        end
+        begin
+          repeat (4) axi_tick();
           axi_reset_pulse();
         end
       join
