@@ -29,3 +29,14 @@ fast corner. Each run that decided something has a record beside this table.
      - 66,206
      - 960,952
      - r01_first_placement.rst
+   * - 2
+     - 2fcd6f3
+     - detailed placement
+     - +0.673
+     - 0.00
+     - -0.44 (ideal clocks)
+     - not routed
+     - not routed
+     - 67,624
+     - 981,035
+     - r02_vectoring_rebalanced.rst

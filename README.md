@@ -7,7 +7,7 @@ SRAM, solves for the coefficients in a short floating format and sends them over
 valid/ready port. It is one flat block on IHP SG13G2 at 118 MHz with six two-port
 SRAMs, an AXI4-Lite register port and three clocks.
 
-![placed layout](runs/r01_place.png)
+![placed layout](runs/r02_place.png)
 
 ## Targets and measured results
 
