@@ -11,28 +11,49 @@ SRAMs, an AXI4-Lite register port and three clocks.
 
 ## Targets and measured results
 
-Figures are from the runs named, on the commits named. The block is not signed off.
+Figures are from the runs named, on the commits named. The block is not signed off:
+the clock tree, routing and the whole `signoff` run are still ahead.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Row throughput | at most 76 cycles a row | 76 | bench workload run, `signoff --only bench`, commit 6a6c026 |
+| Row throughput | at most 76 cycles a row | 76 | bench workload run, `signoff --only bench`, commit 758c321 |
 | 512-row solve | under 40,000 cycles | 39,343 | same run |
-| clk_core setup after placement (slow corner) | within about 5% of 8.474 ns | -0.143 ns | run 1 (runs/r01_first_placement.rst) |
-| clk_axi, clk_cap setup after placement | met | +4.536, +2.347 ns | run 1 |
-| Placed cells | about 32,000 planned, 64,000 ceiling | 66,206 | run 1 |
-| Outline | 1.4:1 at 53% | 2121 x 1516 um core, 53.0% at floorplan | run 1 |
-| Diagonal step | at most 13 cycles | 13 by the schedule, asserted in the RTL | model/schedule.py, rtl/fpe_sequencer.sv |
+| Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl on the schedule of commit 2fcd6f3 |
+| clk_core setup after placement (slow corner) | within about 5% of 8.474 ns | +0.673 ns | run 2, commit 2fcd6f3 (runs/r02_vectoring_rebalanced.rst) |
+| clk_axi, clk_cap setup after placement | met | +4.691, +2.377 ns | run 2 |
+| Setup reserve after routing for the kit update | about 0.4 ns | not yet routed | |
+| Placed cells | about 32,000 planned, 64,000 ceiling | 67,624 | run 2 |
+| Outline | 1.4:1 at 53% | 2148.00 x 1538.46 um die, 53.0% at floorplan, 54.7% placed | run 2 |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | `signoff --only coverage`, commit eb6b44b |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants`, CI run of commit 2fcd6f3 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| Routed timing, IR drop, DRC, LVS | every target | not yet run | |
+| Routed timing at both corners, IR drop, DRC, LVS | every target | not yet run | |
 
 ## Status
 
-Closed: specification and interface documents, bit-exact model, schedule generator,
-full RTL, self-checking testbench (ten runs, bit-exact against the model), flow
-through detailed placement with scan chains, CI.
+Closed: specification, interface and integration documents with the review table;
+bit-exact model and float64 accuracy study; schedule generator for one to three
+rotation cells; full RTL at two rotation cells; self-checking testbench (ten runs,
+every coefficient bit-exact against the model); constraints by mode; flow through
+detailed placement with 16 scan chains; the project's own checks (scan shift,
+four-state reset simulation, targets signoff does not measure); CI.
 
-Open: clock tree, routing, GDS and the whole `signoff` run; timing reserve of about
-0.4 ns for the late kit update; the cell count above the plan; the kit-update ECO.
+Open:
+
+- Clock tree, routing, GDS, hand-off views and the whole `signoff` run
+  (`make signoff`); so far only lock, design, bench, coverage, mutants and the
+  early checks have run.
+- The 0.4 ns setup reserve after routing, and a trial of the kit update's
+  cell swaps and +10% wire capacitance on a routed database before RTL freeze.
+- The placed count is about twice the planned 32,000 cells (runs/r01 gives the
+  cause) and above the 64,000 ceiling's intent, although the synthesised count
+  stays within the sign-off bar of 1.5 times that ceiling.
+- Two mutants survive: a carry-save bit of a rotation cell that only saturation
+  reaches, and a normalisation bit of the vectoring cell that needs a case with a
+  small DELTA and zero leading samples. SATURATED and SINGULAR cannot be reached
+  from the ports with a legal configuration, so their logic is covered only by
+  unit benches.
+- The kit-update ECO.
 
 ## Tools
 
