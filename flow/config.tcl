@@ -92,7 +92,9 @@ set scan_chain_default clk_core
 set scan_chain_max_flops 500
 
 # Placement
-set place_density 0.62
+# Spread the cells to about the average use of the free core. At 0.62 the logic packed into
+# the middle of the core and global routing on Metal2 to Metal5 did not converge.
+set place_density 0.50
 set cell_padding 1
 set tie_fanout 8
 set tie_distance 40.0

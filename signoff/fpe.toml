@@ -27,7 +27,8 @@ reason = "scan flops and their chains are inserted by the flow after synthesis; 
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/place.odb"
+odb = "build/flow/final.odb"
+gds = "build/views/fpe.gds"
 
 # Scan ports in the functional mode: held still by the tester, timed loosely
 [[timing.port]]

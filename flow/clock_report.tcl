@@ -1,0 +1,100 @@
+# Clock and slack reports
+
+# Write the tree, slack and port register figures of a stage to the log and to a summary
+proc report_clock_figures {stage} {
+  global out_dir
+  set reports $out_dir/reports
+  file mkdir $reports
+  set summary [open $reports/${stage}_clocks.txt w]
+
+  # Skew and insertion delay
+  report_clock_skew -setup > $reports/${stage}_skew.txt
+  report_clock_latency > $reports/${stage}_latency.txt
+  foreach corner {slow fast} {
+    foreach clock {clk_core clk_axi clk_cap} {
+      set mean [mean_clock_arrival $clock $corner]
+      set times [register_arrivals $clock $corner]
+      set spread [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] : 0}]
+      set line "$corner $clock mean_arrival [format %.3f $mean] register_spread [format %.3f $spread]"
+      puts "$stage: $line"
+      puts $summary $line
+    }
+  }
+
+  # Worst setup and hold per clock at both corners, and total negative slack
+  foreach {kind side} {setup max hold min} {
+    set line "tns_$kind [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]"
+    puts "$stage: $line"
+    puts $summary $line
+  }
+  foreach corner {slow fast} {
+    foreach clock {clk_core clk_axi clk_cap} {
+      foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+        set line "$corner $clock ${kind}_slack $slack"
+        puts "$stage: $line"
+        puts $summary $line
+      }
+    }
+  }
+
+  # Port registers against the mean arrival, in the window of 3% of the period or 500 ps
+  set names [port_register_pins]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach corner {slow fast} {
+    dict for {clock pins} $latencies {
+      set period [get_property [get_clocks $clock] period]
+      set window [expr {max(0.03 * $period, 0.5)}]
+      set mean [mean_clock_arrival $clock $corner]
+      set worst 0.0
+      set worst_pin none
+      dict for {pin corners} $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $names $name] || ![dict exists $corners $corner]} continue
+        set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+          set worst_pin $name
+        }
+      }
+      set verdict [expr {abs($worst) <= $window ? "within" : "OUTSIDE"}]
+      set line "$corner $clock port_register_offset [format %.3f $worst] $verdict [format %.3f $window] $worst_pin"
+      puts "$stage: $line"
+      puts $summary $line
+    }
+  }
+  close $summary
+}
+
+# Return the clock pin arrivals of the registers of one clock at one corner, in ns
+proc register_arrivals {clock corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if {[dict exists $corners $corner]} {
+      lappend times [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  return $times
+}
+
+# Return the clock pins of the registers that the data ports reach, as a dictionary of names
+proc port_register_pins {} {
+  set skipped {clk_core clk_axi clk_cap rst_core_n rst_axi_n rst_cap_n scan_en test_mode}
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [sta::port_direction $port]
+    if {$name in $skipped || $direction ni {input output}} continue
+    if {$direction eq "input"} {
+      set cells [get_cells -quiet -of_objects [get_fanout -from $port -flat -endpoints_only]]
+      set pins [get_pins -quiet -of_objects $cells -filter "name == CLK"]
+    } else {
+      set pins [get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach pin $pins {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  return $found
+}

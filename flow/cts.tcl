@@ -1,0 +1,173 @@
+# Clock trees
+
+source flow/config.tcl
+source flow/layout_config.tcl
+set_thread_count $threads
+source flow/libraries.tcl
+read_db $out_dir/place.odb
+set scan_free 1
+read_sdc $sdc_func
+source flow/parasitics.tcl
+source flow/clock_report.tcl
+source flow/scan_trace.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the memory clock pins off their nets. The tree is built for the registers alone, and
+# each memory is then clocked from an earlier point of its own tree (see below).
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    dict lappend memory_clocks [list [$inst getName] [$net getName] [driving_port $iterm]] $pin
+    $iterm disconnect
+  }
+}
+puts "cts: [dict size $memory_clocks] memory clock groups taken off the tree"
+
+# Build the trees from the clock pins. The kit's fanout limit of 8 binds clock nets too, so
+# leaf clusters hold at most 8 sinks and the root is buffered along its length.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Delay the clk_axi tree to the insertion delay of the clk_core tree. The chip aligns the two
+# clocks at the pins and paths between them are timed as synchronous, so a shorter clk_axi
+# tree would cost its own insertion difference in hold on every crossing. One buffer is
+# measured first, and the chain is then made long enough to close the difference.
+set ::clock_tree_built 1
+set axi_box [[$block findBTerm clk_axi] getBBox]
+set axi_location [list [expr {[$axi_box xCenter] / double($dbu)}] [expr {[$axi_box yCenter] / double($dbu) - 20}]]
+set lag [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow]}]
+set stages 0
+set stage_delay 0.0
+while {$lag > $axi_balance_tolerance && $stages < 40} {
+  set before [mean_clock_arrival clk_axi slow]
+  set count [expr {$stage_delay > 0 ? max(1, int($lag / $stage_delay)) : 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $axi_delay_buffer -net [get_nets [[[$block findBTerm clk_axi] getNet] getName]] \
+      -location $axi_location -buffer_name clk_axi_delay_$stages
+    incr stages
+  }
+  estimate_parasitics -placement
+  set stage_delay [expr {([mean_clock_arrival clk_axi slow] - $before) / $count}]
+  set lag [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow]}]
+  puts "cts: clk_axi delayed by $stages buffers, [format %.3f $lag] ns behind clk_core"
+}
+
+# Return a net and the nets that the tree's buffers repeat from it, with their drivers
+proc tree_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$cell getMaster] getName] ni $::cts_buffers} continue
+      set output [$cell findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Return the late clock arrival at the driver of a net, zero at a clock port
+proc driver_arrival {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0.0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
+# Clock each memory about 0.5 ns ahead of its registers. The 512x32 read data arrives 6.6 ns
+# after the clock at the slow corner, and the memories ask for up to 0.85 ns of hold on their
+# inputs. A buffer at the memory taps the tree net whose arrival, plus the tap's own delay,
+# comes closest to the registers' mean less the lead. The tap delay is first guessed and then
+# measured, and the choice is made again from the measured figure.
+dict for {key pins} $memory_clocks {
+  lassign $key name net_name clock
+  set inst [$block findInst $name]
+  set net [$block findNet $net_name]
+  set target [expr {[mean_clock_arrival $clock slow] - $memory_clock_lead}]
+  set buffer_name [string map {. _ \\ {} [ _ ] {}} $name]_[string tolower $clock]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $buffer_name]
+  set output [odb::dbNet_create $block ${buffer_name}_clock]
+  [$buffer findITerm X] connect $output
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $output
+  }
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+
+  set candidates [tree_nets $net]
+  set tap_delay $memory_tap_guess
+  set tried {}
+  for {set round 0} {$round < 3} {incr round} {
+    set best ""
+    set best_error 1e9
+    foreach candidate $candidates {
+      if {[$candidate getName] in $tried} continue
+      set arrival [driver_arrival $candidate]
+      set error [expr {abs($arrival + $tap_delay - $target)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_error $error
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} break
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $best
+    lappend tried [$best getName]
+    estimate_parasitics -placement
+    set pin_arrival [get_property [get_pins [$inst getName]/[lindex $pins 0]] arrival_max_rise]
+    set tap_delay [expr {$pin_arrival - $best_arrival}]
+    set lead [expr {$target + $memory_clock_lead - $pin_arrival}]
+    puts "cts: $name $pins tap [$best getName] lead [format %.3f $lead] ns, tap delay [format %.3f $tap_delay] ns"
+    if {abs($lead - $memory_clock_lead) < $memory_lead_tolerance} break
+  }
+}
+
+# Legalize the tree and the memory clock buffers
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+estimate_parasitics -placement
+report_clock_figures cts_tree
+
+# Read the constraints again now that the tree exists, so that the port budgets count from
+# the registers' mean arrival
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold with both corners loaded
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize and connect the supplies of the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_clock_figures cts
+
+write_db $out_dir/cts.odb
+puts "cts: wrote $out_dir/cts.odb"

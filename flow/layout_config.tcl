@@ -1,0 +1,34 @@
+# Clock tree, routing and view settings
+
+# Clock trees
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_pins {A_CLK B_CLK}
+set axi_delay_buffer sg13g2_buf_2
+set axi_balance_tolerance 0.05
+set memory_clock_buffer sg13g2_buf_8
+set memory_clock_lead 0.5
+set memory_lead_tolerance 0.15
+set memory_tap_guess 0.25
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Fill and views
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach master $sram_masters {
+  lappend sram_lib(typ) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The kit's extraction rules are nominal. Its other rule sets spread capacitance by about 12%
+# either way, so the slow and fast parasitics are the nominal ones scaled by that.
+set rc_scale {slow 1.12 fast 0.88}

@@ -1,0 +1,75 @@
+# Global and detailed routing
+
+source flow/config.tcl
+source flow/layout_config.tcl
+set_thread_count $threads
+source flow/libraries.tcl
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+set scan_free 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
+source flow/clock_report.tcl
+set_dont_use $dont_use_cells
+set reports $out_dir/reports
+file mkdir $reports
+
+# Route signals and clocks on Metal2 to Metal5 only
+set bottom_layer [lindex $signal_layers 0]
+set top_layer [lindex $signal_layers end]
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+# Reserve part of each layer for the detailed router. Metal2 carries most pin access, so a
+# crowded Metal2 slows detailed routing far more than it helps global routing.
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_figures route_global
+save_image -width 900 -display_option {"Heat Maps/Routing Congestion" true} -display_option {"Nets/*" false} \
+  $reports/global_route_congestion.png
+
+# Repair what the routed wires broke, and route the changed nets again
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "route: before repair, worst setup [format %.3f $setup_slack] ns, worst hold [format %.3f $hold_slack] ns"
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $utilization_ceiling -verbose
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $utilization_ceiling -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  report_clock_figures route_global_repaired
+}
+
+# Protect gates on long wires with diodes, then route the diodes in
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+write_db $out_dir/global_route.odb
+puts "route: wrote $out_dir/global_route.odb"
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+
+# Repair antennas that the detailed wires left, at most twice
+for {set round 0} {$round < 2} {incr round} {
+  set violations [check_antennas -report_file $reports/route_antennas.txt]
+  puts "route: $violations antenna violations after detailed routing"
+  if {$violations == 0} break
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+}
+
+write_db $out_dir/route.odb
+puts "route: wrote $out_dir/route.odb"
