@@ -40,3 +40,14 @@ fast corner. Each run that decided something has a record beside this table.
      - 67,624
      - 981,035
      - r02_vectoring_rebalanced.rst
+   * - 3
+     - 98eae80 / 70d167b
+     - clock tree, global route stopped
+     - +0.083 (after tree repair)
+     - 0.00
+     - +0.095 (fast, after repair)
+     - not converged after 37 extra iterations
+     - not routed
+     - 69,914
+     - not read
+     - r03_clock_tree_and_global_route.rst
