@@ -21,7 +21,8 @@ the clock tree, routing and the whole `signoff` run are still ahead.
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl on the schedule of commit 2fcd6f3 |
 | clk_core setup after placement (slow corner) | within about 5% of 8.474 ns | +0.673 ns | run 2, commit 2fcd6f3 (runs/r02_vectoring_rebalanced.rst) |
 | clk_axi, clk_cap setup after placement | met | +4.691, +2.377 ns | run 2 |
-| Setup reserve after routing for the kit update | about 0.4 ns | not yet routed | |
+| Setup and hold after the clock tree | met at both corners | setup +0.083 ns (slow), hold +0.095 ns (fast) | run 3 on run 1's placement, commit 70d167b (runs/r03_clock_tree_and_global_route.rst) |
+| Setup reserve after routing for the kit update | about 0.4 ns | not yet routed: global routing did not converge at density 0.62 | run 3 |
 | Placed cells | about 32,000 planned, 64,000 ceiling | 67,624 | run 2 |
 | Outline | 1.4:1 at 53% | 2148.00 x 1538.46 um die, 53.0% at floorplan, 54.7% placed | run 2 |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | `signoff --only coverage`, commit eb6b44b |
@@ -40,7 +41,7 @@ four-state reset simulation, targets signoff does not measure); CI.
 
 Open:
 
-- Clock tree, routing, GDS, hand-off views and the whole `signoff` run
+- Routing (run 3's global route did not converge; placement now spreads to density 0.50), GDS, hand-off views and the whole `signoff` run
   (`make signoff`); so far only lock, design, bench, coverage, mutants and the
   early checks have run.
 - The 0.4 ns setup reserve after routing, and a trial of the kit update's
