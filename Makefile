@@ -102,7 +102,7 @@ $(VIEWS)/fpe_%.lib: flow/views.tcl $(VIEWS)/fpe.v constraints/fpe_func.sdc
 # command and the project's own checks
 signoff: views
 	signoff run signoff/fpe.toml
-	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; \
+	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks OWN_DB=$(FLOW)/final.odb OWN_GDS=$(VIEWS)/fpe.gds; \
 	else echo "signoff: FAIL, no own-checks target"; exit 1; fi
 
 clean-flow:
