@@ -51,3 +51,14 @@ fast corner. Each run that decided something has a record beside this table.
      - 69,914
      - not read
      - r03_clock_tree_and_global_route.rst
+   * - 4
+     - 70d167b
+     - detailed placement (CI, density 0.50)
+     - +0.583
+     - 0.00
+     - not read
+     - not routed
+     - not routed
+     - 67,763
+     - 982,146
+     - this table

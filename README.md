@@ -7,7 +7,7 @@ SRAM, solves for the coefficients in a short floating format and sends them over
 valid/ready port. It is one flat block on IHP SG13G2 at 118 MHz with six two-port
 SRAMs, an AXI4-Lite register port and three clocks.
 
-![placed layout](runs/r02_place.png)
+![placed layout](runs/r04_place.png)
 
 ## Targets and measured results
 
@@ -19,14 +19,14 @@ the clock tree, routing and the whole `signoff` run are still ahead.
 | Row throughput | at most 76 cycles a row | 76 | bench workload run, `signoff --only bench`, commit 758c321 |
 | 512-row solve | under 40,000 cycles | 39,343 | same run |
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl on the schedule of commit 2fcd6f3 |
-| clk_core setup after placement (slow corner) | within about 5% of 8.474 ns | +0.673 ns | run 2, commit 2fcd6f3 (runs/r02_vectoring_rebalanced.rst) |
-| clk_axi, clk_cap setup after placement | met | +4.691, +2.377 ns | run 2 |
+| clk_core setup after placement (slow corner) | within about 5% of 8.474 ns | +0.583 ns | run 4, the CI flow of commit 70d167b at placement density 0.50 (runs/runs.rst); +0.673 ns at 0.62 in run 2 |
+| clk_axi, clk_cap setup after placement | met | +4.869, +2.371 ns | run 4 |
 | Setup and hold after the clock tree | met at both corners | setup +0.083 ns (slow), hold +0.095 ns (fast) | run 3 on run 1's placement, commit 70d167b (runs/r03_clock_tree_and_global_route.rst) |
 | Setup reserve after routing for the kit update | about 0.4 ns | not yet routed: global routing did not converge at density 0.62 | run 3 |
-| Placed cells | about 32,000 planned, 64,000 ceiling | 67,624 | run 2 |
-| Outline | 1.4:1 at 53% | 2148.00 x 1538.46 um die, 53.0% at floorplan, 54.7% placed | run 2 |
+| Placed cells | about 32,000 planned, 64,000 ceiling | 67,763 | run 4 |
+| Outline | 1.4:1 at 53% | 2148.00 x 1538.46 um die, 53.0% at floorplan, 54.7% placed | run 4 |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | `signoff --only coverage`, commit eb6b44b |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants`, CI run of commit 2fcd6f3 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants`, CI runs of commits 2fcd6f3 and 70d167b |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
 | Routed timing at both corners, IR drop, DRC, LVS | every target | not yet run | |
 
