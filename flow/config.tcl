@@ -3,7 +3,7 @@
 # Design and kit
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
 set top fpe
-set out_dir build/flow
+set out_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -18,7 +18,7 @@ foreach master $sram_masters {
 }
 set sdc_func constraints/fpe_func.sdc
 set sdc_shift constraints/fpe_shift.sdc
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set async_inputs {rst_core_n rst_axi_n rst_cap_n}
 
 # Synthesis

@@ -29,11 +29,35 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $memory_clocks] memory clock groups taken off the tree"
 
+# Move each clock gate to the middle of its registers. The tree builder starts a gated tree
+# at the centre of its sinks and leaves the wire from the gate to that point unbuffered, so a
+# gate left beside its enable logic drove up to 645 um of routed wire with a 1.1 ns slew.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  $inst setLocation $x $y
+  incr moved_gates
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+puts "cts: $moved_gates clock gates moved to the median of their registers"
+
 # Build the trees from the clock pins. The kit's fanout limit of 8 binds clock nets too, so
 # leaf clusters hold at most 8 sinks and the root is buffered along its length.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets -obstruction_aware
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -96,6 +120,10 @@ proc driver_arrival {net} {
 # inputs. A buffer at the memory taps the tree net whose arrival, plus the tap's own delay,
 # comes closest to the registers' mean less the lead. The tap delay is first guessed and then
 # measured, and the choice is made again from the measured figure.
+set candidate_nets {}
+dict for {key pins} $memory_clocks {
+  dict set candidate_nets $key [tree_nets [$block findNet [lindex $key 1]]]
+}
 dict for {key pins} $memory_clocks {
   lassign $key name net_name clock
   set inst [$block findInst $name]
@@ -112,7 +140,7 @@ dict for {key pins} $memory_clocks {
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 
-  set candidates [tree_nets $net]
+  set candidates [dict get $candidate_nets $key]
   set tap_delay $memory_tap_guess
   set tried {}
   for {set round 0} {$round < 3} {incr round} {

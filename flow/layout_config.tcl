@@ -17,7 +17,11 @@ set setup_margin 0.05
 set hold_margin 0.1
 
 # Routing
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set core_period 8.474
+set clock_layers {Metal2 Metal5}
+# Light adjustments. With 0.35 to 0.5 on the lower layers the router met its capacity by
+# detours, and global routing of the trees read 4.3 ns of register spread.
+set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 

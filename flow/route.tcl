@@ -15,10 +15,20 @@ set_dont_use $dont_use_cells
 set reports $out_dir/reports
 file mkdir $reports
 
-# Route signals and clocks on Metal2 to Metal5 only
+# Route clocks on the signal layers, without the tree's wide rule. Clock nets held to Metal4
+# and Metal5 or to double spacing were detoured around the busy middle of the core, by up to
+# ten times their length.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "route: wide rule taken off $cleared clock nets"
 set bottom_layer [lindex $signal_layers 0]
 set top_layer [lindex $signal_layers end]
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
 
 # Reserve part of each layer for the detailed router. Metal2 carries most pin access, so a
 # crowded Metal2 slows detailed routing far more than it helps global routing.
@@ -26,12 +36,15 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally
-global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+# Route globally. Timing-driven rerouting of critical nets is left off, because with it the
+# overflow did not clear in 50 iterations, and setup has margin after the tree.
+global_route -critical_nets_percentage 0 -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_figures route_global
+set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 900 -display_option {"Heat Maps/Routing Congestion" true} -display_option {"Nets/*" false} \
   $reports/global_route_congestion.png
+write_db $out_dir/global_route.odb
 
 # Repair what the routed wires broke, and route the changed nets again
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -40,8 +53,8 @@ puts "route: before repair, worst setup [format %.3f $setup_slack] ns, worst hol
 if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $utilization_ceiling -verbose
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $utilization_ceiling -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   global_connect
@@ -49,16 +62,23 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   report_clock_figures route_global_repaired
 }
 
+# Stop before detailed routing when setup still misses by more than 5% of the core period,
+# because detailed routing will not recover it and takes most of the run
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < -0.05 * $core_period} {
+  error "route: worst setup [format %.3f $setup_slack] ns at global routing, not routing in detail"
+}
+
 # Protect gates on long wires with diodes, then route the diodes in
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
-write_db $out_dir/global_route.odb
-puts "route: wrote $out_dir/global_route.odb"
+write_db $out_dir/route_ready.odb
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
+write_db $out_dir/route_detail.odb
 
 # Repair antennas that the detailed wires left, at most twice
 for {set round 0} {$round < 2} {incr round} {
@@ -67,7 +87,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {$violations == 0} break
   repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
   global_connect
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  detailed_route -output_drc $reports/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 }
 
