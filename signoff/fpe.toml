@@ -82,3 +82,52 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 8.5]
 load_ff = 20
+
+# Netlist structure by design
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers only OKAY or SLVERR, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register block grants every access whatever its protection type, so the AXI protection bits are not read"
+
+# Capture handshakes between clk_core and clk_cap
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.capture_request", "u_capture.capture_done"]
+reason = "arm request and capture done form a four-phase handshake, and each level is held until the answer from the other clock has passed its two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.capture_abort", "u_capture.abort_ack"]
+reason = "the abort level is held until its acknowledge returns through two flops, and the acknowledge is the synchronized copy of the abort in the capture domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_in_reset", "u_capture.cap_in_reset"]
+reason = "the in-reset level of each domain changes only when that domain enters or leaves reset, and the other domain reads it only through two flops"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_core.g_sync.stage"]
+reason = "rst_core_n is sampled by three plain flops on clk_core, so the core reset is asserted and released on a clock edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_axi_n"]
+to = ["u_reset_axi.g_sync.stage"]
+reason = "rst_axi_n is sampled by three plain flops on clk_axi, so the register block reset is asserted and released on a clock edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cap_n"]
+to = ["u_reset_cap.g_async.stage", "u_reset_cap.released"]
+reason = "rst_cap_n clears its two synchronizer flops at once, because clk_cap may be stopped, and is released after two clk_cap edges"
