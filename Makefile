@@ -4,17 +4,20 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-FLOW := build/flow
+FLOW ?= build/flow
+export FLOW_DIR := $(FLOW)
 LOGS := $(FLOW)/logs
 DESIGN_JSON ?= design.json
 export DESIGN_JSON
-OPENROAD := openroad -exit -no_init -threads 8
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 CONFIG := flow/config.tcl flow/libraries.tcl
 LAYOUT_CONFIG := $(CONFIG) flow/layout_config.tcl
 RTL := $(wildcard rtl/*.sv)
 
 .PHONY: synth floorplan scan pdn global_place stitch place report check-floorplan test-check-floorplan ci-place clean-flow \
-  cts route finish gds views signoff
+  cts route finish gds views final-report signoff
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -27,31 +30,52 @@ cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 finish: $(FLOW)/final.odb
 
+# Input sums
+# Every stage depends on a file of its inputs' sums, and that file is rewritten only when a sum
+# changes. A touched file or a new checkout over existing results then redoes nothing, while a
+# changed input redoes its stage and each later stage whose input then differs. Sums that are
+# first taken beside an existing result are dated at the epoch, so that the result stays valid,
+# unless a checkpoint that it was built from is newer.
+# The sums are also taken under make -n, which therefore lists the first stage that would run
+# but not the stages after it.
+SUMS := $(FLOW)/sums
+.PHONY: FORCE
+FORCE:
+
+$(SUMS)/%.sum: FORCE
+	+@scripts/stage_sums.sh $@ $(FLOW)/$* $(filter-out FORCE,$^)
+
+$(SUMS)/views/%.sum: FORCE
+	+@scripts/stage_sums.sh $@ $(VIEWS)/$* $(filter-out FORCE,$^)
+
 # Synthesis
-$(FLOW)/synth.v: flow/synth.tcl $(CONFIG) $(RTL) $(DESIGN_JSON)
+$(SUMS)/synth.v.sum: flow/synth.tcl $(CONFIG) $(RTL) $(DESIGN_JSON)
+$(FLOW)/synth.v: $(SUMS)/synth.v.sum
 	mkdir -p $(LOGS)
 	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	grep -E '^synth:' $(LOGS)/synth.log
 
 # Layout stages, each from the previous checkpoint
-$(FLOW)/floorplan.odb: flow/floorplan.tcl $(FLOW)/synth.v constraints/fpe_func.sdc $(CONFIG)
-$(FLOW)/scan.odb: flow/scan.tcl $(FLOW)/floorplan.odb
-$(FLOW)/pdn.odb: flow/pdn.tcl $(FLOW)/scan.odb
-$(FLOW)/global_place.odb: flow/global_place.tcl flow/parasitics.tcl $(FLOW)/pdn.odb
-$(FLOW)/stitch.odb: flow/stitch.tcl flow/scan_trace.tcl $(FLOW)/global_place.odb
-$(FLOW)/place.odb: flow/place.tcl flow/parasitics.tcl $(FLOW)/stitch.odb
+$(SUMS)/floorplan.odb.sum: flow/floorplan.tcl $(FLOW)/synth.v constraints/fpe_func.sdc $(CONFIG)
+$(SUMS)/scan.odb.sum: flow/scan.tcl $(FLOW)/floorplan.odb constraints/fpe_func.sdc $(CONFIG)
+$(SUMS)/pdn.odb.sum: flow/pdn.tcl $(FLOW)/scan.odb constraints/fpe_func.sdc $(CONFIG)
+$(SUMS)/global_place.odb.sum: flow/global_place.tcl flow/parasitics.tcl $(FLOW)/pdn.odb constraints/fpe_func.sdc $(CONFIG)
+$(SUMS)/stitch.odb.sum: flow/stitch.tcl flow/scan_trace.tcl $(FLOW)/global_place.odb $(CONFIG)
+$(SUMS)/place.odb.sum: flow/place.tcl flow/parasitics.tcl $(FLOW)/stitch.odb constraints/fpe_func.sdc $(CONFIG)
 
-$(FLOW)/cts.odb: flow/cts.tcl flow/clock_report.tcl flow/scan_trace.tcl flow/parasitics.tcl $(FLOW)/place.odb constraints/fpe_func.sdc \
+$(SUMS)/cts.odb.sum: flow/cts.tcl flow/clock_report.tcl flow/scan_trace.tcl flow/parasitics.tcl $(FLOW)/place.odb \
+  constraints/fpe_func.sdc $(LAYOUT_CONFIG)
+$(SUMS)/route.odb.sum: flow/route.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb constraints/fpe_func.sdc \
   $(LAYOUT_CONFIG)
-$(FLOW)/route.odb: flow/route.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb $(LAYOUT_CONFIG)
 
-$(FLOW)/%.odb:
+$(FLOW)/%.odb: $(SUMS)/%.odb.sum
 	mkdir -p $(LOGS)
 	/usr/bin/time -f '$* %e s' -o $(LOGS)/$*.time $(OPENROAD) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log | grep -E '^$*[a-z_]*:|ERROR'
 	cat $(LOGS)/$*.time
 
 # Fill, final database and DEF
-$(FLOW)/final.odb: flow/finish.tcl $(FLOW)/route.odb $(LAYOUT_CONFIG)
+$(SUMS)/final.odb.sum: flow/finish.tcl $(FLOW)/route.odb $(LAYOUT_CONFIG)
+$(FLOW)/final.odb: $(SUMS)/final.odb.sum
 	mkdir -p $(LOGS)
 	/usr/bin/time -f 'finish %e s' -o $(LOGS)/finish.time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^finish:|ERROR'
 	cat $(LOGS)/finish.time
@@ -78,25 +102,56 @@ test-check-floorplan: $(FLOW)/place.odb
 ci-place: report check-floorplan test-check-floorplan
 
 # Hand-off views
-VIEWS := build/views
-CORNERS := slow fast typ
+# The default flow keeps its views in build/views, where the sign-off configuration reads the
+# GDS. Any other flow folder keeps its own, so that a trial never replaces them.
+VIEWS ?= $(if $(filter build/flow,$(FLOW)),build/views,$(FLOW)/views)
+export VIEWS_DIR := $(VIEWS)
+CORNERS := slow typ fast
 MODES := func shift
 gds: $(VIEWS)/fpe.gds
-views: $(VIEWS)/fpe.gds $(VIEWS)/fpe.v $(MODES:%=$(VIEWS)/fpe_%.sdc) $(CORNERS:%=$(VIEWS)/fpe_%.lib)
+views: $(VIEWS)/fpe.gds $(VIEWS)/fpe.lef $(VIEWS)/fpe.v $(CORNERS:%=$(VIEWS)/fpe_%.lib) $(CORNERS:%=$(VIEWS)/fpe_%.spef) \
+  $(MODES:%=$(VIEWS)/fpe_%.sdc)
 
-$(VIEWS)/fpe.gds: flow/gds.py $(FLOW)/final.odb $(CONFIG)
+# GDS
+$(SUMS)/views/fpe.gds.sum: flow/gds.py $(FLOW)/final.odb flow/config.tcl
+$(VIEWS)/fpe.gds: $(SUMS)/views/fpe.gds.sum
 	mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/gds.py $@ 2>&1 | tee $(LOGS)/gds.log
 
-$(VIEWS)/fpe.v: flow/views.tcl $(FLOW)/final.odb $(LAYOUT_CONFIG)
+# Netlists and abstract
+$(SUMS)/views/fpe.v.sum: flow/views.tcl $(FLOW)/final.odb $(LAYOUT_CONFIG)
+$(VIEWS)/fpe.v $(VIEWS)/fpe_power.v &: $(SUMS)/views/fpe.v.sum
 	mkdir -p $(LOGS)
 	VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_netlist.log | grep -E '^views:|ERROR'
 
-$(VIEWS)/fpe_%.sdc: flow/views.tcl $(VIEWS)/fpe.v constraints/fpe_%.sdc
+$(SUMS)/views/fpe.lef.sum: flow/views.tcl $(FLOW)/final.odb $(LAYOUT_CONFIG)
+$(VIEWS)/fpe.lef: $(SUMS)/views/fpe.lef.sum
+	mkdir -p $(LOGS)
+	VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log | grep -E '^views:|ERROR'
+
+# Parasitics of every corner from one extraction
+$(SUMS)/views/fpe_typ.spef.sum: flow/views.tcl $(FLOW)/final.odb $(LAYOUT_CONFIG)
+$(CORNERS:%=$(VIEWS)/fpe_%.spef) &: $(SUMS)/views/fpe_typ.spef.sum
+	mkdir -p $(LOGS)
+	VIEW=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_spef.log | grep -E '^views:|ERROR'
+
+# Constraints of each mode, with reference pins taken at the slow and fast corners
+$(MODES:%=$(SUMS)/views/fpe_%.sdc.sum): $(SUMS)/views/fpe_%.sdc.sum: flow/views.tcl $(FLOW)/final.odb constraints/fpe_%.sdc \
+  $(VIEWS)/fpe_slow.spef $(VIEWS)/fpe_fast.spef $(LAYOUT_CONFIG)
+$(VIEWS)/fpe_%.sdc: $(SUMS)/views/fpe_%.sdc.sum
+	mkdir -p $(LOGS)
 	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log | grep -E '^views:|ERROR'
 
-$(VIEWS)/fpe_%.lib: flow/views.tcl $(VIEWS)/fpe.v constraints/fpe_func.sdc
+# Timing model of each corner
+$(CORNERS:%=$(SUMS)/views/fpe_%.lib.sum): $(SUMS)/views/fpe_%.lib.sum: flow/views.tcl $(FLOW)/final.odb constraints/fpe_func.sdc \
+  $(VIEWS)/fpe_%.spef $(LAYOUT_CONFIG)
+$(VIEWS)/fpe_%.lib: $(SUMS)/views/fpe_%.lib.sum
+	mkdir -p $(LOGS)
 	VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_liberty_$*.log | grep -E '^views:|ERROR'
+
+# Timing of the routed design on the extracted parasitics
+final-report: $(FLOW)/final.odb $(VIEWS)/fpe_slow.spef $(VIEWS)/fpe_fast.spef flow/final_report.tcl
+	$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOGS)/final_report.log | grep -E '^final:|ERROR'
 
 # Sign-off from the checkout: build every stage to GDS and views, then run the sign-off
 # command and the project's own checks
