@@ -156,12 +156,27 @@ final-report: $(FLOW)/final.odb $(VIEWS)/fpe_slow.spef $(VIEWS)/fpe_fast.spef fl
 # Sign-off from the checkout: build every stage to GDS and views, then run the sign-off
 # command and the project's own checks
 signoff: views
-	signoff run signoff/fpe.toml
-	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks OWN_DB=$(FLOW)/final.odb OWN_GDS=$(VIEWS)/fpe.gds; \
-	else echo "signoff: FAIL, no own-checks target"; exit 1; fi
+	status=0; \
+	signoff run signoff/fpe.toml || status=1; \
+	$(MAKE) own-checks OWN_DB=$(FLOW)/final.odb OWN_GDS=$(VIEWS)/fpe.gds || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Late kit update: updated kit views in the build folder, and the cell swap on the frozen database
+KIT_UPDATE := build/kit_update
+.PHONY: kit-update kit-update-test eco
+kit-update: $(KIT_UPDATE)/replacements.tcl
+$(KIT_UPDATE)/replacements.tcl: eco/kit_update.py
+	$(PYTHON_EXE) eco/kit_update.py --out $(KIT_UPDATE)
+
+kit-update-test:
+	eco/test_kit_update.sh build/kit_update_test
+
+eco: build/eco/replaced.odb
+build/eco/replaced.odb: $(KIT_UPDATE)/replacements.tcl eco/replace_banned.tcl eco/swap_cells.tcl $(FLOW)/final.odb
+	ECO_INPUT=$(FLOW)/final.odb ECO_DIR=build/eco $(OPENROAD) eco/replace_banned.tcl
 
 # The project's own checks beside the sign-off command
 include flow/own_checks.mk
