@@ -50,7 +50,8 @@
       "+test=axi_reset",
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2",
-      "+test=flags"
+      "+test=flags",
+      "+test=range"
     ]
   },
   "spec": "doc/specification.rst",

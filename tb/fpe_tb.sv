@@ -867,6 +867,7 @@ module fpe_tb;
       "axi_reset":    test_axi_reset();
       "reset_sweep":  test_reset_sweep();
       "flags":        test_flags();
+      "range":        test_range();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -109,6 +109,25 @@
     expect_events_now("after 258 sets");
   endtask
 
+  // Solve both ends of the word range, a low-level snapshot at a small DELTA and a
+  // full-scale one over the largest row count at the longest forgetting
+  task automatic test_range();
+    int index [2];
+    bit good;
+    string names [2] = '{"low_level", "full_scale"};
+    good = 1;
+    foreach (names[i])
+      need(names[i], index[i], good);
+    if (!good)
+      return;
+    power_on();
+    reg_write(ADDRESS_IRQ_ENABLE, EVENT_ALL);
+    foreach (index[i]) begin
+      solve_checked(index[i]);
+      expect_events_now({"after ", names[i]});
+    end
+  endtask
+
   // Backpressure on the coefficient port, and a set that waits for the one being sent
   task automatic test_backpressure();
     int index [2];

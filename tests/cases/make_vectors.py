@@ -44,6 +44,30 @@ def overflow_stimulus():
     return fwd, obs
 
 
+def low_level_stimulus():
+    """The path stimulus scaled down by 2^9, to a forward peak of 32 LSB."""
+    fwd, obs = fpe_float_ref.path_stimulus()
+    return [value >> 9 for value in fwd], [value >> 9 for value in obs]
+
+
+# In about half of the diagonal steps of the low_level case both the scaled
+# diagonal and the row element stay below 2^14, so the vectoring normalisation
+# shifts them left by two. The path stimulus at DELTA 2^16 never does.
+
+
+def full_scale_stimulus(seed=3, delay=3):
+    """Random full-scale binary forward samples, observed through a pure delay."""
+    generator = random.Random(seed)
+    stream = [generator.choice((-32768, 32767)) for _ in range(fpe_model.SAMPLES + delay)]
+    return stream[delay:], stream[:fpe_model.SAMPLES]
+
+
+# The full_scale case drives the weighted column norms towards their largest
+# value, 45 at FORGET 12. After about 1,420 rows the right-hand side word of
+# the delayed tap passes 32 (2^29), where the product c_beta * r reaches the
+# top bits of the rotation multiplier.
+
+
 # SINGULAR and SATURATED cannot be reached with a legal configuration and
 # 16-bit samples, so they have no case.
 #
@@ -67,6 +91,8 @@ CASES = (
     ("single_row", lambda: tiny_observation(1),
      configuration(1, forget=12, delta=0x7F000000), fpe_model.UNDERFLOW),
     ("overflow", overflow_stimulus, configuration(10, delay=6, forget=3, delta=2), fpe_model.OVERFLOW),
+    ("low_level", low_level_stimulus, configuration(16, delta=0x2000), 0),
+    ("full_scale", full_scale_stimulus, configuration(2033, forget=12), 0),
 )
 
 
