@@ -17,7 +17,7 @@ LAYOUT_CONFIG := $(CONFIG) flow/layout_config.tcl
 RTL := $(wildcard rtl/*.sv)
 
 .PHONY: synth floorplan scan pdn global_place stitch place report check-floorplan test-check-floorplan ci-place clean-flow \
-  cts route finish gds views final-report signoff
+  cts route repair finish gds views final-report signoff
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -28,6 +28,7 @@ stitch: $(FLOW)/stitch.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+repair: $(FLOW)/repair.odb
 finish: $(FLOW)/final.odb
 
 # Input sums
@@ -68,13 +69,15 @@ $(SUMS)/cts.odb.sum: flow/cts.tcl flow/clock_report.tcl flow/scan_trace.tcl flow
 $(SUMS)/route.odb.sum: flow/route.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb constraints/fpe_func.sdc \
   $(LAYOUT_CONFIG)
 
+$(SUMS)/repair.odb.sum: flow/repair.tcl flow/clock_report.tcl $(FLOW)/route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
+
 $(FLOW)/%.odb: $(SUMS)/%.odb.sum
 	mkdir -p $(LOGS)
 	/usr/bin/time -f '$* %e s' -o $(LOGS)/$*.time $(OPENROAD) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log | grep -E '^$*[a-z_]*:|ERROR'
 	cat $(LOGS)/$*.time
 
 # Fill, final database and DEF
-$(SUMS)/final.odb.sum: flow/finish.tcl $(FLOW)/route.odb $(LAYOUT_CONFIG)
+$(SUMS)/final.odb.sum: flow/finish.tcl $(FLOW)/repair.odb $(LAYOUT_CONFIG)
 $(FLOW)/final.odb: $(SUMS)/final.odb.sum
 	mkdir -p $(LOGS)
 	/usr/bin/time -f 'finish %e s' -o $(LOGS)/finish.time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^finish:|ERROR'

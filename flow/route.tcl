@@ -46,26 +46,32 @@ save_image -width 900 -display_option {"Heat Maps/Routing Congestion" true} -dis
   $reports/global_route_congestion.png
 write_db $out_dir/global_route.odb
 
-# Repair what the routed wires broke, and route the changed nets again
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "route: before repair, worst setup [format %.3f $setup_slack] ns, worst hold [format %.3f $hold_slack] ns"
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Repair setup on the routed estimate, and route the changed nets again. Rerouting the
+# repaired nets costs some of the gain, so a second round follows when setup still misses.
+# Hold is left to the stage after detailed routing. At global routing the hold repair spent
+# 45 minutes on 160 endpoints and stalled on one of them.
+for {set round 0} {$round < 2} {incr round} {
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "route: repair round $round, worst setup [format %.3f $setup_slack] ns, worst hold [format %.3f $hold_slack] ns"
+  if {$setup_slack >= 0} break
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing
-  report_clock_figures route_global_repaired
 }
+report_clock_figures route_global_repaired
+write_db $out_dir/global_route_repaired.odb
 
-# Stop before detailed routing when setup still misses by more than 5% of the core period,
-# because detailed routing will not recover it and takes most of the run
+# Stop before detailed routing when setup misses by more than 10% of the core period.
+# Global routing reads wires longer than they come out, and the repair after detailed
+# routing recovers a few hundred picoseconds.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_slack < -0.05 * $core_period} {
+puts "route: worst setup [format %.3f $setup_slack] ns before detailed routing"
+if {$setup_slack < -0.1 * $core_period} {
   error "route: worst setup [format %.3f $setup_slack] ns at global routing, not routing in detail"
 }
 

@@ -1,0 +1,174 @@
+# Timing repair on the routed design
+
+source flow/config.tcl
+source flow/layout_config.tcl
+set_thread_count $threads
+source flow/libraries.tcl
+read_db $out_dir/route.odb
+set block [ord::get_db_block]
+set reports $out_dir/reports
+file mkdir $reports
+
+# Extract the routed wires and scale them to the corners, as the views do
+proc read_extracted {name} {
+  global out_dir rcx_rules rc_scale
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out_dir/${name}_typ.spef
+  set handle [open $out_dir/${name}_typ.spef]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} $rc_scale {
+    set handle [open $out_dir/${name}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $handle
+    read_spef -corner $corner $out_dir/${name}_$corner.spef
+  }
+}
+read_extracted repair_before
+
+set ::clock_tree_built 1
+set scan_free 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source flow/clock_report.tcl
+set_dont_use $dont_use_cells
+report_clock_figures repair_before
+
+# Record each net's pins and each cell's master before the repair
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Delay the clock of port registers that come early. Registers of clk_cap sit in both west
+# channels, and the routed branch around the middle memories made the ones beside the pins
+# up to 0.6 ns earlier than the mean, outside the window that port budgets assume.
+proc delay_early_port_registers {} {
+  global port_skew_buffer port_skew_target port_skew_stages
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [port_register_pins]
+  set added 0
+  for {set stage 0} {$stage < $port_skew_stages} {incr stage} {
+    set groups {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      set mean [mean_clock_arrival $clock slow]
+      dict for {pin corners} $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $names $name] || ![dict exists $corners slow]} continue
+        set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+        if {$offset < -$port_skew_target} {
+          dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+    }
+    if {[dict size $groups] == 0} break
+    dict for {net pins} $groups {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+      insert_buffer -buffer_cell $port_skew_buffer -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+        -buffer_name port_skew_$added -net_name port_skew_net_$added
+      incr added
+    }
+    puts "repair: port register clocks delayed, round $stage, [dict size $groups] nets"
+  }
+  puts "repair: $added port skew buffers"
+}
+
+# Repair on the extracted wires
+set bottom_layer [lindex $signal_layers 0]
+set top_layer [lindex $signal_layers end]
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+delay_early_port_registers
+report_clock_figures repair_skewed
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_iterations -verbose
+
+# Delay the data pins that the hold repair left. It stops on a few endpoints in each round,
+# and a delay cell on the endpoint's own pin mends them.
+set mended 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0 -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0 || [get_property $pin slack_max] < $hold_mend_setup_floor} continue
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell $hold_delay_cell -net $net -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+  incr mended
+}
+puts "repair: $mended hold endpoints mended with $hold_delay_cell"
+
+# Keep every unchanged cell in place while the new and resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Remove the wires of every net whose pins changed, so that the router draws them again
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {![dict exists $masters_before $inst_name] ||
+          [dict get $masters_before $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "repair: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+
+# Route the changed nets and repair their antennas
+detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [check_antennas -report_file $reports/repair_antennas.txt]
+puts "repair: $violations antenna violations"
+if {$violations > 0} {
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+  global_connect
+  detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Report timing on the wires as routed now
+read_extracted repair_after
+report_clock_figures repair
+
+write_db $out_dir/repair.odb
+puts "repair: wrote $out_dir/repair.odb"
