@@ -799,12 +799,16 @@ Core size
 ---------
 
 The macros take 4 x 685.49 x 219.77 um (602,600 um2) plus 2 x 702.83 x
-136.97 um (192,500 um2), 0.795 mm2 together. The estimate is about 0.56 mm2
-of standard cells after scan insertion (about 35,000 placed cells). At 53%
-utilization the core needs (0.795 + 0.56) / 0.53 = 2.56 mm2, and a 1.4:1
-rectangle of that area is about 1,890 by 1,350 um. These figures are
-estimates. The first synthesis replaces the cell area, and the outline is
-fixed at RTL freeze.
+136.97 um (192,500 um2), 0.795 mm2 together. Utilization is the standard-cell
+area after scan insertion plus the macro area, over the core area. The plan
+estimated 0.56 mm2 of cells. Synthesis of the frozen RTL gives 0.826 mm2, and
+scan flops add 0.101 mm2, so at 53% the core is 3.249 mm2. As a 1.4:1
+rectangle on the site and row grid, the core is 2132.64 by 1523.34 um, and
+with a margin of 7.68 um at the sides and 7.56 um at the top and bottom the
+die is 2148.00 by 1538.46 um (3,304,612 um2).
+
+This outline is frozen with the RTL (see Status). A later change of the RTL
+must fit it.
 
 Placement
 ---------
@@ -986,14 +990,26 @@ before RTL freeze.
 Status
 ======
 
-Unit testbenches compare the Booth multiplier, the vectoring cell, the
-rotation cells with the sequencer, the back-substitution with its float
-operations, and the capture writer, register block and regressor against the
-reference model or their own checks.
-Synthesis of the whole block, layout, timing and the top-level testbench have
-not been run yet, so every cell count, area, slack and whole-block cycle count
-in this document is an estimate. Trial synthesis of single units already
-maps more cells than the estimate counts (the vectoring cell alone to about
-12,500 cells against 7,500), so the placed count and the outline are likely
-to grow when the first synthesis of the block replaces the estimate.
-Measured figures will come from the runs recorded in ``runs/``.
+The RTL is frozen at commit 758c321. From then on an RTL change needs a reason
+from a report, a review or a failing test, and it must fit the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen value
+   * - Die width
+     - 2148.00 um
+   * - Die height
+     - 1538.46 um
+   * - Die area
+     - 3,304,612 um2
+   * - Core
+     - 2132.64 x 1523.34 um
+   * - Utilization at the floorplan
+     - 53.0%
+
+The placed design holds about twice the cells of the estimate, because the
+block's fifteen Booth multipliers map to about 2,400 cells each. The synthesized count stays within the sign-off bar of 1.5
+times the specification's 64,000 cells. Measured figures come from the runs
+recorded in ``runs/``.

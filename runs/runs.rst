@@ -62,3 +62,36 @@ fast corner. Each run that decided something has a record beside this table.
      - 67,763
      - 982,146
      - this table
+   * - 5
+     - 9fb205c
+     - global route probes a to e
+     - -5.49 to -0.83 (no repair)
+     - see record
+     - -2.91 to +0.03
+     - 0
+     - not routed
+     - not read
+     - not read
+     - r05_global_route_detours.rst
+   * - 6
+     - 7c43737
+     - kit-update trial at placement
+     - +0.583 to +0.189
+     - 0.00
+     - not read
+     - not routed
+     - not routed
+     - 67,763 to 81,378
+     - not read
+     - r06_kit_update_trial.rst
+   * - 7
+     - 9fb205c / 59c4b47
+     - clock tree and global route, setup repaired; detailed routing running
+     - +0.075 (global route)
+     - 0.00
+     - -0.415 (fast, clk_cap; hold repair moved after detailed routing)
+     - 0
+     - 77,262 after the first detailed-routing pass
+     - not read
+     - not read
+     - r05_global_route_detours.rst
