@@ -7,8 +7,8 @@ cases through it: ordinary solves, errors and resets, mode changes, and the
 area, timing and power budgets. Rows DR1 to DR11 come from the first review of
 the architecture, and R1 to R5 from a second pass over the clocking, the
 resets and the kit update. Every fix below is in the specification, and each
-row names the test or run that must show it. The top-level testbench runs and
-the sign-off runs named here have not been made yet.
+row names the test or run that must show it. The top-level testbench runs
+named here pass. The routed sign-off runs have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,9 @@ the sign-off runs named here have not been made yet.
        capacitance rise plus the replaced cells, where an o21ai_1 becomes two
        gates in series.
      - Medium
-     - The frozen slack target is to be set from a trial of the swaps and the
-       scaled capacitance on a routed database before RTL freeze. Not done,
-       because no routed database exists yet.
-     - The ECO trial run
+     - The frozen slack target is set from a trial of the swaps and the
+       scaled capacitance. On the placed design (no routed database existed
+       before freeze) they cost 0.394 ns of clk_core slack at the slow corner,
+       so 0.4 ns is kept as the minimum reserve. The trial on the routed
+       database is still to be made.
+     - Run 6 (runs/r06_kit_update_trial.rst)
