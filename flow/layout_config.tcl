@@ -26,7 +26,7 @@ set antenna_diode sg13g2_antennanp
 
 # Repair after routing
 set route_hold_margin 0.05
-set route_hold_iterations 300
+set route_hold_iterations 60
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set hold_mend_setup_floor 1.0
 set port_skew_buffer sg13g2_buf_2

@@ -105,15 +105,22 @@ repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_
 # Delay the data pins that the hold repair left. It stops on a few endpoints in each round,
 # and a delay cell on the endpoint's own pin mends them.
 set mended 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0 -sort_by_slack] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  if {[string first / $name] < 0 || [get_property $pin slack_max] < $hold_mend_setup_floor} continue
-  set net [get_nets -of_objects $pin]
-  insert_buffer -buffer_cell $hold_delay_cell -net $net -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
-  incr mended
+for {set round 0} {$round < 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0 -sort_by_slack]
+  set count 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0 || [get_property $pin slack_max] < $hold_mend_setup_floor} continue
+    insert_buffer -buffer_cell $hold_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+    incr count
+  }
+  puts "repair: hold round $round, [llength $paths] endpoints below zero, $count mended"
+  if {$count == 0} break
 }
-puts "repair: $mended hold endpoints mended with $hold_delay_cell"
+puts "repair: $mended delay cells on hold endpoints"
 
 # Keep every unchanged cell in place while the new and resized cells are legalized
 set locked {}
