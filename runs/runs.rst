@@ -86,12 +86,12 @@ fast corner. Each run that decided something has a record beside this table.
      - r06_kit_update_trial.rst
    * - 7
      - 9fb205c / 59c4b47
-     - clock tree and global route, setup repaired; detailed routing running
+     - detailed routing, pass 8 of at most 64
      - +0.075 (global route)
      - 0.00
      - -0.415 (fast, clk_cap; hold repair moved after detailed routing)
      - 0
-     - 77,262 after the first detailed-routing pass
+     - 69 after pass 7 (77,262 after pass 0)
      - not read
      - not read
-     - r05_global_route_detours.rst
+     - r07_detailed_routing.rst
