@@ -224,5 +224,12 @@ chip that uses the updated kit.
      - SDC, one per mode
      - func and shift
 
-None of these views has been built yet, and the Makefile has no hand-off
-target so far.
+``make views`` builds them into ``build/views`` from the final database: fpe.gds,
+fpe.lef, fpe.v (and fpe_power.v with supply pins), fpe_slow.spef, fpe_typ.spef,
+fpe_fast.spef, fpe_func.sdc, fpe_shift.sdc and one Liberty file per corner. Each
+Liberty file is written in a session with only its own corner loaded, from
+constraints without a driving cell on the clock ports, so that the fast model keeps
+its own clock-to-output times and no arc counts the driver. The SPEF of the slow and
+fast corners is the nominal extraction with its capacitance scaled by 1.12 and 0.88.
+The views have been built on a placed stand-in only, because no routed database
+exists yet.
