@@ -73,6 +73,8 @@ The first pass left mostly Metal2 shorts (38,770) and Metal2 spacing errors
 on Metal2 let global routing put vertical runs there instead of on Metal4. The first
 three passes took about 2.5 hours at 12 threads while other runs shared the machine.
 From the eighth pass on, the router works on the remaining markers in one thread.
+It reached 9 violations after pass 11 and none after pass 14, about four hours after
+it started. check_antennas then found 339 nets over the ratio.
 
 A global route with 0.5 on Metal2 and 0.25 on Metal3 was tried beside it, to move the
 vertical runs to Metal4. It still had overflow after 30 extra iterations and was

@@ -86,12 +86,23 @@ fast corner. Each run that decided something has a record beside this table.
      - r06_kit_update_trial.rst
    * - 7
      - 9fb205c / 59c4b47
-     - detailed routing, pass 8 of at most 64
+     - detailed routing clean after 15 passes; antenna repair pass still running
      - +0.075 (global route)
      - 0.00
      - -0.415 (fast, clk_cap; hold repair moved after detailed routing)
      - 0
-     - 69 after pass 7 (77,262 after pass 0)
-     - not read
-     - not read
+     - 0 (77,262 after pass 0); 339 antenna nets
+     - 72,313
+     - 1,111,817
      - r07_detailed_routing.rst
+   * - 8
+     - 61ff917
+     - sign-off of run 7's routed database (logic, layout, timing groups)
+     - -8.137 (extracted)
+     - -4,158
+     - -0.665 (fast), -1.811 (slow)
+     - 0
+     - 0 (router); drc deck not finished
+     - 72,313
+     - 1,111,817
+     - r08_first_signoff.rst
