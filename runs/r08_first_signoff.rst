@@ -58,6 +58,16 @@ trees were balanced on the wrong delays. The clk_cap tree is the worst case, bec
 its registers sit in both west channels and one branch runs around the middle
 memory pair.
 
+A scratch session on the same database (build/exp/rc_compare.tcl, not committed)
+read both estimates for one net::
+
+    g_cell[0].u_rot.row_load, 9 loads, half-perimeter 954 um
+      placement estimate  wire capacitance 0.0924 pF   worst setup +0.505 ns
+      extracted (slow)    wire capacitance 0.6213 pF   worst setup -8.221 ns
+
+So the estimate is about six times low on this net. The kit's LEF gives Metal2 about
+0.09 fF/um, while the extraction of this dense routing gives several times that.
+
 Next
 ----
 
