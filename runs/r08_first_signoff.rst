@@ -23,14 +23,14 @@ Results
      - size, structure, equiv, crossings (8 of 8), rtl
      -
    * - layout
-     - placement, macros, grid, routing, power
-     - antenna (339 nets, worst ratio 265.7 against 200); ir not finished
+     - placement, macros, grid, routing, power (99.0 mW), ir
+     - antenna (339 nets, worst ratio 265.7 against 200)
    * - timing
      - parasitics, corners, constrained, exceptions, sdc
      - slack, clocks, electrical
    * - decks
-     -
-     - drc and lvs not finished
+     - lvs (11 of 11; the SRAMs are black boxes)
+     - drc not finished
 
 From the timing group::
 
@@ -76,7 +76,7 @@ Next
   repairs again.
 - Run the repair stage on the extracted design (repair_design, setup and hold, port
   register skew) and route its changes.
-- Let the antenna repair finish, and run ir, drc and lvs.
+- Let the antenna repair finish, and run drc to its end.
 
 Figures: 72,313 placed cells without fill, standard-cell area 1,111,817 um2,
 utilization 58.7% on the frozen core.

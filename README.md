@@ -34,7 +34,8 @@ The RTL is frozen at commit 758c321.
 | Gate-level bench | pass | pass on the synthesized and placed netlists | `signoff --only gatesim`, commit 4dee8b0 |
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 6,691 checks; 12 targets) | `make own-checks` on run 7's routed database |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| IR drop, DRC, LVS | every target | not finished in run 8 | |
+| IR drop, LVS | within 2% per rail; clean | pass; pass (SRAMs as black boxes) | run 8 |
+| DRC | clean | not finished in run 8 | |
 
 ## Status
 
@@ -55,7 +56,7 @@ Open (signoff/pending lists each sign-off miss with its figure):
   (flow/repair.tcl) has not run yet.
 - The clk_cap tree spreads 3.0 ns once extracted, because its registers sit in both
   west channels, so its port registers fall 1.4 ns from the mean.
-- Antenna repair of run 7, IR drop, DRC and LVS, and a whole `make signoff` from
+- Antenna repair of run 7, DRC, and a whole `make signoff` from
   build/flow; runs/signoff.csv does not exist yet.
 - Detailed routing took about four hours, mostly on Metal2, where the light
   layer adjustment left 38,770 shorts after the first pass.
