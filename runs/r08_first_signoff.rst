@@ -23,7 +23,7 @@ Results
      - size, structure, equiv, crossings (8 of 8), rtl
      -
    * - layout
-     - placement, macros, grid, routing, power (99.0 mW), ir
+     - placement, macros, grid, routing, power (99.0 mW), ir (0.63%, 7.5 mV)
      - antenna (339 nets, worst ratio 265.7 against 200)
    * - timing
      - parasitics, corners, constrained, exceptions, sdc

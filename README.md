@@ -34,7 +34,7 @@ The RTL is frozen at commit 758c321.
 | Gate-level bench | pass | pass on the synthesized and placed netlists | `signoff --only gatesim`, commit 4dee8b0 |
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 6,691 checks; 12 targets) | `make own-checks` on run 7's routed database |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| IR drop, LVS | within 2% per rail; clean | pass; pass (SRAMs as black boxes) | run 8 |
+| IR drop, LVS | within 2% per rail; clean | 0.63% (7.5 mV) at 99.0 mW; pass (SRAMs as black boxes) | run 8 |
 | DRC | clean | not finished in run 8 | |
 
 ## Status
