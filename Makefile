@@ -66,10 +66,10 @@ $(SUMS)/place.odb.sum: flow/place.tcl flow/parasitics.tcl $(FLOW)/stitch.odb con
 
 $(SUMS)/cts.odb.sum: flow/cts.tcl flow/clock_report.tcl flow/scan_trace.tcl flow/parasitics.tcl $(FLOW)/place.odb \
   constraints/fpe_func.sdc $(LAYOUT_CONFIG)
-$(SUMS)/route.odb.sum: flow/route.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb constraints/fpe_func.sdc \
+$(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb constraints/fpe_func.sdc \
   $(LAYOUT_CONFIG)
 
-$(SUMS)/repair.odb.sum: flow/repair.tcl flow/clock_report.tcl $(FLOW)/route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
+$(SUMS)/repair.odb.sum: flow/repair.tcl flow/route_config.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 
 $(FLOW)/%.odb: $(SUMS)/%.odb.sum
 	mkdir -p $(LOGS)

@@ -172,6 +172,62 @@ dict for {key pins} $memory_clocks {
   }
 }
 
+# Split tree nets that drive more than the kit's fanout limit. The tree builder gave two
+# clk_axi branch buffers 16 loads each in run 7 (sign-off's electrical item), and a memory
+# tap adds one load to the net it taps. Each extra group of at most eight loads, taken in
+# order along x, gets a copy of the driving buffer on the same input net, so that every
+# load keeps the same number of stages from the root.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {[$master getName] ni $::cts_buffers && [$master getName] ne $::cts_root_buffer} continue
+    set input_net [[$cell findITerm A] getNet]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name [$cell getName]_split_$group
+      set copy [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm X] connect $output
+      set xs {}
+      set ys {}
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr split
+  }
+  puts "cts: $split clock nets over a fanout of $limit split, $copies buffers added"
+}
+split_wide_clock_nets $cts_cluster_size
+
 # Legalize the tree and the memory clock buffers
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

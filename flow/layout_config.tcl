@@ -16,24 +16,6 @@ set memory_tap_guess 0.25
 set setup_margin 0.05
 set hold_margin 0.1
 
-# Routing
-set core_period 8.474
-set clock_layers {Metal2 Metal5}
-# Light adjustments. With 0.35 to 0.5 on the lower layers the router met its capacity by
-# detours, and global routing of the trees read 4.3 ns of register spread.
-set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
-set antenna_diode sg13g2_antennanp
-
-# Repair after routing
-set route_hold_margin 0.05
-set route_hold_iterations 60
-set hold_delay_cell sg13g2_dlygate4sd3_1
-set hold_mend_setup_floor 1.0
-set port_skew_buffer sg13g2_buf_2
-set port_skew_target 0.3
-set port_skew_stages 6
-set antenna_margin 10
-
 # Fill and views
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

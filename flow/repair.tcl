@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/layout_config.tcl
+source flow/route_config.tcl
 set_thread_count $threads
 source flow/libraries.tcl
 read_db $out_dir/route.odb
@@ -31,6 +32,8 @@ set ::clock_tree_built 1
 set scan_free 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+# Nets that the repair changes are estimated until they are extracted again
+source flow/parasitics.tcl
 source flow/clock_report.tcl
 set_dont_use $dont_use_cells
 report_clock_figures repair_before

@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/layout_config.tcl
+source flow/route_config.tcl
 set_thread_count $threads
 source flow/libraries.tcl
 read_db $out_dir/cts.odb

@@ -1,0 +1,19 @@
+# Routing and post-route repair settings (flow/route.tcl, flow/repair.tcl)
+
+# Routing
+set core_period 8.474
+set clock_layers {Metal2 Metal5}
+# Light adjustments. With 0.35 to 0.5 on the lower layers the router met its capacity by
+# detours, and global routing of the trees read 4.3 ns of register spread.
+set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+set antenna_diode sg13g2_antennanp
+
+# Repair after routing
+set route_hold_margin 0.05
+set route_hold_iterations 60
+set hold_delay_cell sg13g2_dlygate4sd3_1
+set hold_mend_setup_floor 1.0
+set port_skew_buffer sg13g2_buf_2
+set port_skew_target 0.3
+set port_skew_stages 6
+set antenna_margin 10

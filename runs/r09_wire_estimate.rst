@@ -1,0 +1,39 @@
+Run 9: wire estimates fitted to the extraction, and the flow run again
+======================================================================
+
+Run 8 showed that every stage before extraction had estimated wires with the technology
+LEF's RC, which reads about a quarter of the extracted capacitance on long nets. Run 9
+fits the estimates to the extraction of run 7's routed database and takes the design
+from global placement through the flow again with them.
+
+The fit
+-------
+
+scripts/steiner_length.tcl wrote each net's Steiner length at placement for run 7's
+routed database (build/flow_r/final.odb of run 8), and scripts/fit_wire_rc.py compared
+it, and each net's routed length per layer from the routed DEF, with the nominal
+extraction (OpenRCX, the kit's rules) of the same database::
+
+    nets 71721 routed length m 6.438 per layer m [0. 1.816 2.212 1.802 0.608] vias 601403
+    cap fF per um by layer {Metal2 0.16532, Metal3 0.19559, Metal4 0.19741, Metal5 0.17813, via 0.15618} fit R2 0.988
+    res ohm per um by layer {Metal2 0.44197, Metal3 0.44113, Metal4 0.43819, Metal5 0.44138, via 20.08787} fit R2 0.99997
+    routed / Steiner length 1.19997 median 1.02127
+    long nets (>300 um Steiner): 4384 routed/Steiner 1.3345 cap per Steiner um 0.2589 per routed um 0.1940
+    clock nets: 2102 routed/Steiner 1.1171 cap per Steiner um 0.2172 res per Steiner um 2.3147
+    Steiner > 100 um: 12053 nets, res per Steiner um 1.751, cap per Steiner um 0.2424
+    Steiner > 1000 um: 409 nets, res per Steiner um 1.169, cap per Steiner um 0.2389
+
+flow/parasitics.tcl now sets, for placement estimates, 0.259 fF and 1.2 ohm per Steiner um
+on signal nets and 0.217 fF and 1.5 ohm on clock nets; for global-route estimates the
+per-layer values above; capacitance scaled by 1.12 at the slow corner.
+
+On run 7's routed database (build/exp/rc/compare.tcl, a scratch session)::
+
+    estimate                     worst setup, slow    g_cell[0].u_rot.row_load wire capacitance
+    technology LEF (before)      +0.505 ns            0.0924 pF
+    fitted (now)                 -4.844 ns            0.2884 pF
+    extracted                    -8.221 ns            0.6213 pF
+
+The fitted estimate still reads that net at half its extracted capacitance: it was routed
+at more than twice its Steiner length. The repair at placement and after the tree now sees
+most of what extraction shows.
