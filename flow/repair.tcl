@@ -109,18 +109,20 @@ repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_
 # and a delay cell on the endpoint's own pin mends them.
 set mended 0
 for {set round 0} {$round < 3} {incr round} {
+  # Take the endpoints' names first: each insertion invalidates the paths found before it
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0 -sort_by_slack]
+  set endpoints [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
   set count 0
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[string first / $name] < 0 || [get_property $pin slack_max] < $hold_mend_setup_floor} continue
+  foreach name $endpoints {
+    if {[string first / $name] < 0} continue
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $hold_mend_setup_floor} continue
     insert_buffer -buffer_cell $hold_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
     incr mended
     incr count
   }
-  puts "repair: hold round $round, [llength $paths] endpoints below zero, $count mended"
+  puts "repair: hold round $round, [llength $endpoints] endpoints below zero, $count mended"
   if {$count == 0} break
 }
 puts "repair: $mended delay cells on hold endpoints"
