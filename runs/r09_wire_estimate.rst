@@ -37,3 +37,63 @@ On run 7's routed database (build/exp/rc/compare.tcl, a scratch session)::
 The fitted estimate still reads that net at half its extracted capacitance: it was routed
 at more than twice its Steiner length. The repair at placement and after the tree now sees
 most of what extraction shows.
+
+First tree with the fitted estimates
+------------------------------------
+
+Placement's repair now found 354 capacitance and 70 slew violations and inserted 598
+buffers. The tree stage (cts.tcl of commit 8792f04) took 24.6 minutes and ended with
+setup -0.102 ns (clk_core, slow) and hold met at both corners on placement estimates::
+
+    cts: slow clk_core mean_arrival 3.528 register_spread 0.859
+    cts: slow clk_cap mean_arrival 1.619 register_spread 0.464
+    cts: slow clk_axi mean_arrival 4.189 register_spread 0.133
+
+Global-route probes
+-------------------
+
+Each probe routed that tree's database globally without repair (build/exp/gr_probe.tcl,
+scratch), with a different layer adjustment on Metal2 to Metal5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Adjustments M2/M3/M4/M5
+     - Extra iterations to clear overflow
+     - Wire (m)
+     - Setup, slow (ns)
+     - Hold, worst corner (ns)
+     - clk_core / clk_cap spread, slow (ns)
+   * - a
+     - 0.15/0.15/0.05/0.05
+     - a few
+     - 7.73
+     - -1.911
+     - -0.725
+     - 1.717 / 1.195
+   * - b
+     - 0.30/0.25/0.10/0.10
+     - over 20
+     - 8.39
+     - -2.718
+     - -0.569
+     - 1.394 / 1.356
+
+A third probe at 0.45/0.35/0.15/0.15 was stopped while b was still clearing overflow. The
+heavier adjustment detours the wires by 9% and costs 0.8 ns of setup, so the light one stays.
+In probe a, Metal2 carried 53% of its capacity and Metal5 11%.
+
+The worst clk_core path of probe a showed the clock gates: each sg13g2_slgcp_1 drove the
+roots of its trees over up to 400 um, and took 0.68 ns (g_cell[0].u_rot) and 1.16 ns
+(u_regressor) at the slow corner::
+
+    0.26    1.18 ^ delaybuf_64_clk_core/X (sg13g2_buf_16)
+    0.68    1.86 ^ g_cell[0].u_rot.u_clock_gate.u_cell/GCLK (sg13g2_slgcp_1)
+    ...
+    0.14    1.57 ^ delaybuf_63_clk_core/X (sg13g2_buf_16)
+    1.16    2.72 ^ u_regressor.u_clock_gate.u_cell/GCLK (sg13g2_slgcp_1)
+
+Run 7's extracted clk_cap tree (build/exp/capclk2.tcl, scratch) showed the same fault at its
+worst: 73 registers in the south channel arrived at 4.22 to 4.60 ns behind a clock gate fed
+across the memory column, against 1.43 to 1.84 ns for the registers beside the pin.
