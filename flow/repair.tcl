@@ -170,12 +170,18 @@ global_route -end_incremental -congestion_report_file $reports/repair_congestion
 
 # Route the changed nets and repair their antennas
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [check_antennas -report_file $reports/repair_antennas.txt]
-puts "repair: $violations antenna violations"
-if {$violations > 0} {
+write_db $out_dir/repair_routed.odb
+for {set round 0} {$round < 2} {incr round} {
+  set violations [check_antennas -report_file $reports/repair_antennas.txt]
+  puts "repair: $violations antenna violations, round $round"
+  if {$violations == 0} break
   repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
   global_connect
   detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {$violations > 0} {
+  set violations [check_antennas -report_file $reports/repair_antennas.txt]
+  puts "repair: $violations antenna violations left"
 }
 
 # Report timing on the wires as routed now

@@ -82,21 +82,12 @@ check_placement -verbose
 global_connect
 write_db $out_dir/route_ready.odb
 
-# Route in detail
+# Route in detail. Antennas that the detailed wires leave are repaired in the repair stage
+# (flow/repair.tcl), after its own changes are routed: each round of antenna repair reruns
+# the router's first passes, and in run 7 the round here took over an hour.
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
-write_db $out_dir/route_detail.odb
-
-# Repair antennas that the detailed wires left, at most twice
-for {set round 0} {$round < 2} {incr round} {
-  set violations [check_antennas -report_file $reports/route_antennas.txt]
-  puts "route: $violations antenna violations after detailed routing"
-  if {$violations == 0} break
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
-  global_connect
-  detailed_route -output_drc $reports/route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-}
+check_antennas -report_file $reports/route_antennas.txt
 
 write_db $out_dir/route.odb
 puts "route: wrote $out_dir/route.odb"
