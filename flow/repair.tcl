@@ -147,9 +147,18 @@ for {set round 0} {$round < 3} {incr round} {
   set endpoints [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
   set count 0
   foreach name $endpoints {
-    if {[string first / $name] < 0} continue
-    set pin [get_pins $name]
-    if {[get_property $pin slack_max] < $hold_mend_setup_floor} continue
+    if {[string first / $name] < 0} {
+      # An output port: delay the input of the buffer that drives it
+      set port [get_ports -quiet $name]
+      if {$port eq "" || [get_property $port slack_max] < $hold_mend_setup_floor} continue
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+      if {[llength $drivers] != 1} continue
+      set pin [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+      if {[llength $pin] != 1} continue
+    } else {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_max] < $hold_mend_setup_floor} continue
+    }
     insert_buffer -buffer_cell $hold_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
     incr mended
