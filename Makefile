@@ -100,6 +100,7 @@ test-check-floorplan: $(FLOW)/place.odb
 	  echo "test-check-floorplan: FAIL, the check passed a corrupted design"; exit 1; \
 	fi
 	grep -E '^check_floorplan: FAIL' $(LOGS)/check_corrupt.log
+	grep -qE '^check_floorplan: FAIL .* um above .*, under' $(LOGS)/check_corrupt.log
 	echo "test-check-floorplan: PASS, the check failed on the corrupted design"
 
 ci-place: report check-floorplan test-check-floorplan

@@ -827,7 +827,8 @@ only the middle capture pair stands inside the core.
      - u_cap_fwd0 at the north edge (R0, pins south), the forward channel with
        the capture link pins, the capture writer's input stage and the forward
        read registers, then u_cap_fwd1 (MX, pins north) back to back with
-       u_cap_obs1 (R0, pins south), the observed channel with its write logic
+       u_cap_obs1 (R0, pins south) and 4 um apart, so that their edge shapes
+       keep the kit's Metal2 and n-well spacing, the observed channel with its write logic
        and read registers, and u_cap_obs0 at the south edge (MX, pins north).
        Observed data reaches its channel registered, around the east side of
        the middle pair.

@@ -48,6 +48,9 @@ set site_width 0.48
 set die_margin_x 7.68
 set die_margin_y 7.56
 set macro_halo 20.0
+# Space between the middle pair of the west column. Abutted, their Metal2 shapes stood
+# 0.06 um apart and their n-wells 0.01 um (the kit asks 0.21 and 1.8).
+set macro_gap 4.0
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2

@@ -52,7 +52,7 @@ puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um,
 
 # Check that the west column holds four capture memories and two channels
 set capture_height [expr {[[[ord::get_db] findMaster [lindex $sram_masters 0]] getHeight] / double($dbu)}]
-set channel [expr {($core_height - 4 * $capture_height) / 2 - 2 * $macro_halo}]
+set channel [expr {($core_height - 4 * $capture_height - $macro_gap) / 2 - 2 * $macro_halo}]
 puts "floorplan: west channels [format %.1f $channel] um clear of halos"
 if {$channel < 40} {
   error "floorplan: the west column leaves channels of only [format %.1f $channel] um"
@@ -87,8 +87,9 @@ proc find_macro {pattern} {
 }
 
 # Place a column of macros flush with one core edge, rows from north to south. The
-# middle pair of the west column is centred, so both channels are equally tall.
+# middle pair of the west column is centred, macro_gap apart, so both channels are equally tall.
 proc place_column {column edge} {
+  global macro_gap
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -110,7 +111,8 @@ proc place_column {column edge} {
       set y $bottom
     } else {
       set middle [expr {($top + $bottom) / 2}]
-      set y [expr {$middle + ($count / 2.0 - $index - 1) * $height}]
+      set side [expr {$index < $count / 2 ? 0.5 : -0.5}]
+      set y [expr {$middle + ($count / 2.0 - $index - 1) * $height + $side * $macro_gap}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM

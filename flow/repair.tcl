@@ -9,39 +9,6 @@ read_db $out_dir/route.odb
 set block [ord::get_db_block]
 set reports $out_dir/reports
 file mkdir $reports
-set dbu [$block getDbUnitsPerMicron]
-
-# Separate memories that abut. Up to run 9 the floorplan stacked the middle pair of the west
-# column edge to edge, and in run 8's GDS their Metal2 shapes stood 0.06 um apart (M2.b asks
-# 0.21) and their n-wells 0.01 um (NW.b1 asks 1.8). The lower memory moves down into its
-# halo, where no cell stands, and every net with a pin on it is routed again. Its supply
-# pins still reach the straps: no strap ends within 6 um of its top edge.
-set moved_nets {}
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-set gap [expr {round($macro_gap * $dbu)}]
-foreach upper $macros {
-  foreach lower $macros {
-    if {$upper eq $lower} continue
-    set upper_box [$upper getBBox]
-    set lower_box [$lower getBBox]
-    if {[$upper_box xMax] <= [$lower_box xMin] || [$upper_box xMin] >= [$lower_box xMax]} continue
-    set space [expr {[$upper_box yMin] - [$lower_box yMax]}]
-    if {$space < 0 || $space >= $gap} continue
-    set shift [expr {$gap - $space}]
-    lassign [$lower getLocation] x y
-    set status [$lower getPlacementStatus]
-    $lower setPlacementStatus PLACED
-    $lower setLocation $x [expr {$y - $shift}]
-    $lower setPlacementStatus $status
-    foreach iterm [$lower getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set moved_nets [$net getName] 1
-      }
-    }
-    puts "repair: [$lower getName] moved down [format %.3f [expr {$shift / double($dbu)}]] um, clear of [$upper getName]"
-  }
-}
 
 # Extract the routed wires and scale them to the corners, as the views do
 proc read_extracted {name} {
@@ -191,8 +158,7 @@ set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins
-    || [dict exists $moved_nets $name]}]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
       set inst_name [[$iterm getInst] getName]

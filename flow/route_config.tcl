@@ -17,5 +17,3 @@ set port_skew_buffer sg13g2_buf_2
 set port_skew_target 0.3
 set port_skew_stages 6
 set antenna_margin 10
-# Least space between two memories, for the repair stage's separation of an abutting pair
-set macro_gap 4.0

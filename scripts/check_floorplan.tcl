@@ -94,6 +94,9 @@ foreach inst $macros {
     set obox [$other getBBox]
     if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
       fail "[$inst getName] overlaps [$other getName]"
+    } elseif {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] && [$obox yMin] >= [$box yMax]
+        && [$obox yMin] - [$box yMax] < round($macro_gap * $dbu)} {
+      fail "[$other getName] stands [format %.2f [expr {([$obox yMin] - [$box yMax]) / double($dbu)}]] um above [$inst getName], under $macro_gap"
     }
   }
   foreach row [$block getRows] {

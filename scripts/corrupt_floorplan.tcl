@@ -14,6 +14,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Close the gap of the middle capture pair
+set upper {}
+set lower {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp [lindex $west_macros 2] [$inst getName]]} {
+    set upper $inst
+  }
+  if {[regexp [lindex $west_macros 4] [$inst getName]]} {
+    set lower $inst
+  }
+}
+lassign [$lower getLocation] x y
+set height [expr {[[$lower getMaster] getHeight]}]
+$lower setPlacementStatus PLACED
+$lower setLocation $x [expr {[[$upper getBBox] yMin] - $height}]
+$lower setPlacementStatus FIRM
+puts "corrupt: [$lower getName] moved against [$upper getName]"
+
 # Move a capture pin to the north edge
 set pin [lindex [[$block findBTerm cap_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
