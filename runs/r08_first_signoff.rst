@@ -78,5 +78,17 @@ Next
   register skew) and route its changes.
 - Let the antenna repair finish, and run drc to its end.
 
+DRC, finished later
+-------------------
+
+The kit's decks were run again on the same GDS with the drc check alone. The front-end
+deck found nothing. The back-end deck found 2,070 M2.b markers and the well deck four
+NW.b1 markers, every one on the line y = 769.23 um, where u_cap_fwd1 (MX, 769.23 to
+989.0 um) sits on u_cap_obs1 (R0, 549.46 to 769.23 um). The two memories' edge shapes
+stand 0.06 um apart on Metal2 (the rule asks 0.21 um) and their n-wells 0.01 um (it
+asks 1.8 um). The floorplan now keeps 4 um between them (commit 820d4bb). The
+deck's "maximal" part, which runs flat on one thread, had not finished after two hours
+and was lost with the machine.
+
 Figures: 72,313 placed cells without fill, standard-cell area 1,111,817 um2,
 utilization 58.7% on the frozen core.

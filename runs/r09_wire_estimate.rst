@@ -97,3 +97,21 @@ roots of its trees over up to 400 um, and took 0.68 ns (g_cell[0].u_rot) and 1.1
 Run 7's extracted clk_cap tree (build/exp/capclk2.tcl, scratch) showed the same fault at its
 worst: 73 registers in the south channel arrived at 4.22 to 4.60 ns behind a clock gate fed
 across the memory column, against 1.43 to 1.84 ns for the registers beside the pin.
+
+Global routing and repair
+-------------------------
+
+The route stage of commit 8792f04 ran on the tree's database at six threads. Global
+routing used 7.73 m of wire with no overflow. Setup repair on the global-route estimates
+took clk_core from -1.911 ns to -0.393 ns in the first round and -0.008 ns in the second,
+at the slow corner. Hold was left at -0.373 ns (clk_axi, slow) and -0.329 ns (clk_cap,
+fast) for the repair stage, which works on extracted wires. Every port register stood
+within 0.5 ns of its clock's mean arrival.
+
+Detailed routing from that database at 13 threads found 79,912 violations after the first
+pass, in 24 minutes. The second pass was running when the machine was replaced, and every
+result of the run was lost with it, logs included. The figures above were read from the
+logs while the run went on. The repair stage, fill, views and sign-off did not run.
+
+The floorplan of run 9 still stacked the middle capture pair edge to edge. From commit
+820d4bb it leaves 4 um between them (run 8's record shows the DRC markers along that edge).

@@ -106,3 +106,25 @@ fast corner. Each run that decided something has a record beside this table.
      - 72,313
      - 1,111,817
      - r08_first_signoff.rst
+   * - 9
+     - 8792f04 (synthesis to power grid from run 7)
+     - detailed routing, pass 1; the machine was replaced and its results lost
+     - -0.008 (global route, after two repair rounds)
+     - not read
+     - -0.373 (slow, clk_axi), -0.329 (fast, clk_cap), left to the repair stage
+     - 0
+     - 79,912 after pass 0
+     - not read
+     - not read
+     - r09_wire_estimate.rst
+   * - 10
+     - 8792f04
+     - repair stage on run 7's routed database, stopped by a crash
+     - -3.293 (extracted)
+     - -161.8
+     - -1.134 (fast, clk_cap)
+     - not routed again
+     - not routed again
+     - not read
+     - not read
+     - r10_repair_on_run7.rst
