@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW ?= build/flow
+KIT_UPDATE := build/kit_update
 export FLOW_DIR := $(FLOW)
 LOGS := $(FLOW)/logs
 DESIGN_JSON ?= design.json
@@ -66,8 +67,20 @@ $(SUMS)/place.odb.sum: flow/place.tcl flow/parasitics.tcl $(FLOW)/stitch.odb con
 
 $(SUMS)/cts.odb.sum: flow/cts.tcl flow/clock_report.tcl flow/scan_trace.tcl flow/parasitics.tcl $(FLOW)/place.odb \
   constraints/fpe_func.sdc $(LAYOUT_CONFIG)
+# In the ECO's folder the routed database is the frozen one with the banned cells replaced,
+# and every later stage runs on the updated kit (make eco)
+ifdef ECO_INPUT
+$(SUMS)/route.odb.sum: eco/route_eco.tcl eco/swap_cells.tcl $(KIT_UPDATE)/replacements.tcl $(ECO_INPUT) \
+  flow/route_config.tcl $(LAYOUT_CONFIG)
+$(FLOW)/route.odb: $(SUMS)/route.odb.sum
+	mkdir -p $(LOGS)
+	/usr/bin/time -f 'eco %e s' -o $(LOGS)/route.time $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(LOGS)/route.log \
+	  | grep -E '^(eco|swap):|ERROR'
+	cat $(LOGS)/route.time
+else
 $(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb constraints/fpe_func.sdc \
   $(LAYOUT_CONFIG)
+endif
 
 $(SUMS)/repair.odb.sum: flow/repair.tcl flow/route_config.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 
@@ -157,30 +170,39 @@ $(VIEWS)/fpe_%.lib: $(SUMS)/views/fpe_%.lib.sum
 final-report: $(FLOW)/final.odb $(VIEWS)/fpe_slow.spef $(VIEWS)/fpe_fast.spef flow/final_report.tcl
 	$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOGS)/final_report.log | grep -E '^final:|ERROR'
 
-# Sign-off from the checkout: build every stage to GDS and views, then run the sign-off
-# command and the project's own checks
-signoff: views
+# Sign-off from the checkout: build every stage to GDS and views, the kit-update ECO too, then run
+# the sign-off command and the project's own checks on both
+signoff: views eco-views
 	status=0; \
 	signoff run signoff/fpe.toml || status=1; \
 	$(MAKE) own-checks OWN_DB=$(FLOW)/final.odb OWN_GDS=$(VIEWS)/fpe.gds || status=1; \
+	signoff run signoff/fpe_eco.toml || status=1; \
+	$(MAKE) own-checks OWN_DB=$(ECO)/final.odb OWN_GDS=$(ECO)/views/fpe.gds OWN_SPEF=$(ECO)/views/fpe_slow.spef \
+	  OWN_CHECK_DIR=build/checks_eco || status=1; \
 	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)
 
-# Late kit update: updated kit views in the build folder, and the cell swap on the frozen database
-KIT_UPDATE := build/kit_update
-.PHONY: kit-update kit-update-test eco
+# Late kit update: updated kit views in the build folder, and the ECO on the frozen database.
+# The ECO folder takes the frozen routed database through the cell replacement and then the
+# flow's own repair, fill and view stages, with PDK_ROOT leading to the updated kit.
+ECO := build/eco
+.PHONY: kit-update kit-update-test eco eco-views
 kit-update: $(KIT_UPDATE)/replacements.tcl
-$(KIT_UPDATE)/replacements.tcl: eco/kit_update.py
+$(KIT_UPDATE)/sums/replacements.tcl.sum: FORCE
+	+@scripts/stage_sums.sh $@ $(KIT_UPDATE)/replacements.tcl eco/kit_update.py
+$(KIT_UPDATE)/replacements.tcl: $(KIT_UPDATE)/sums/replacements.tcl.sum
 	$(PYTHON_EXE) eco/kit_update.py --out $(KIT_UPDATE)
 
 kit-update-test:
-	eco/test_kit_update.sh build/kit_update_test
+	PYTHON=$(PYTHON_EXE) eco/test_kit_update.sh build/kit_update_test
 
-eco: build/eco/replaced.odb
-build/eco/replaced.odb: $(KIT_UPDATE)/replacements.tcl eco/replace_banned.tcl eco/swap_cells.tcl $(FLOW)/final.odb
-	ECO_INPUT=$(FLOW)/final.odb ECO_DIR=build/eco $(OPENROAD) eco/replace_banned.tcl
+eco: $(FLOW)/final.odb $(KIT_UPDATE)/replacements.tcl
+	PDK_ROOT=$(abspath $(KIT_UPDATE))/pdk INSTALLED_PDK_ROOT=$(PDK_ROOT) $(MAKE) --no-print-directory finish FLOW=$(ECO) ECO_INPUT=$(FLOW)/final.odb
+
+eco-views: eco
+	PDK_ROOT=$(abspath $(KIT_UPDATE))/pdk INSTALLED_PDK_ROOT=$(PDK_ROOT) $(MAKE) --no-print-directory views FLOW=$(ECO) ECO_INPUT=$(FLOW)/final.odb
 
 # The project's own checks beside the sign-off command
 include flow/own_checks.mk

@@ -67,15 +67,27 @@ Replacements
      - sg13g2_dlygate4sd2_1, same pins
      - A
 
-``eco/replace_banned.tcl`` reads the frozen database, removes the fillers and replaces
-every banned instance (``eco/swap_cells.tcl``). Masters with the same pins are swapped in
-place. The other replacements are built as new instances at the old location. A tie-low
-cell serves at most 8 C1 pins within 40 um, as in placement. Every cell that did not change
-is locked while ``detailed_placement`` legalizes the rest, and the script fails if a banned
-instance is left. It writes ``build/eco/replaced.odb``.
+``make eco`` takes the frozen routed database (``build/flow/final.odb``) through the update
+in ``build/eco``. ``eco/route_eco.tcl`` removes the fill and replaces every banned instance
+(``eco/swap_cells.tcl``). Masters with the same pins are swapped in place. The other
+replacements are built as new instances at the old location. A tie-low cell serves at most
+8 C1 pins within 40 um, as in placement. Every cell that did not change is locked while
+``detailed_placement`` legalizes the rest, and the script fails if a banned instance is
+left. The wires of every net on a new or swapped cell are removed and routed again in one
+incremental global and detailed routing run.
 
-The script does not route yet. The touched nets must be rerouted, timing repaired at the
-new capacitance, and the fillers inserted again before the ECO database can be signed off.
+The stages after it are the flow's own (``flow/repair.tcl``, ``flow/finish.tcl`` and the
+views), run with ``PDK_ROOT`` leading to ``build/kit_update/pdk``. That tree holds the
+updated Liberty, technology LEF and extraction rules and links every other file to the
+installed kit, so the repair times and extracts the design as the updated kit describes it.
+The ECO's own routing session reads the installed Liberty instead, because the frozen
+database still holds the banned cells when it is read. ``make eco-views`` writes the ECO's
+hand-off views to ``build/eco/views``, and ``signoff/fpe_eco.toml`` signs it off with the
+same limits, the frozen database as its start and the updated Liberty and rules at each
+corner.
+
+The wire estimates of flow/parasitics.tcl are not scaled for the update. They only serve
+the nets that the repair changes until the repair stage extracts the design again.
 
 Cost of the update
 ------------------

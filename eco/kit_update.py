@@ -5,6 +5,7 @@ import argparse
 import itertools
 import os
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -351,6 +352,49 @@ def check_output(kit, out):
     check_rules((kit / RCX_RULES).read_text(), (out / "openrcx" / Path(RCX_RULES).name).read_text(),
                 routing_layers(kit_lef))
 
+    # The updated kit tree must lead to the updated files, and to the kit for the rest
+    tree = out / "pdk" / kit.name
+    for path, updated in updated_files(out).items():
+        if (tree / path).resolve() != updated.resolve():
+            raise UpdateError(f"updated kit: {path} does not lead to {updated}")
+    for path in (TECH_LEF.replace("sg13g2_tech", "sg13g2_stdcell"), "libs.tech/klayout"):
+        if (kit / path).exists() and (tree / path).resolve() != (kit / path).resolve():
+            raise UpdateError(f"updated kit: {path} does not lead to the kit's")
+    say(f"check updated kit: {len(updated_files(out))} files updated, the rest from the kit")
+
+
+# Updated kit tree
+
+def updated_files(out):
+    files = {f"{LIB_DIR}/sg13g2_stdcell_{corner}.lib": out / "lib" / f"sg13g2_stdcell_{corner}.lib"
+             for corner in CORNERS}
+    files[TECH_LEF] = out / "lef" / "sg13g2_tech.lef"
+    files[RCX_RULES] = out / "openrcx" / Path(RCX_RULES).name
+    return files
+
+
+def write_tree(kit, out):
+    """Mirror the kit with links, so that a flow script reads the updated files by PDK_ROOT."""
+    updated = {Path(path): file.resolve() for path, file in updated_files(out).items()}
+    parents = {parent for path in updated for parent in path.parents}
+    tree = out / "pdk" / kit.name
+
+    def mirror(relative):
+        (tree / relative).mkdir(parents=True, exist_ok=True)
+        for entry in sorted((kit / relative).iterdir()):
+            path = relative / entry.name
+            if path in updated:
+                (tree / path).symlink_to(updated[path])
+            elif path in parents:
+                mirror(path)
+            else:
+                (tree / path).symlink_to(entry.resolve())
+
+    if (out / "pdk").exists():
+        shutil.rmtree(out / "pdk")
+    mirror(Path("."))
+    say(f"wrote the updated kit tree pdk/{kit.name}")
+
 
 # Run
 
@@ -395,6 +439,8 @@ def write_update(kit, out):
         lines.append(f"set replacement({banned}) {{{' '.join(words)}}}")
     (out / "replacements.tcl").write_text("\n".join(lines) + "\n")
     say("wrote replacements.tcl")
+
+    write_tree(kit, out)
 
 
 def main():

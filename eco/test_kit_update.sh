@@ -69,6 +69,15 @@ cp -r "$work/good" "$work/tampered"
 sed -i '0,/^0.21 0.000129357 /s//0.21 0.000117597 /' "$work/tampered/openrcx/IHP_rcx_patterns.rules"
 expect tampered fail "is not .* scaled" --kit "$kit" --out "$work/tampered" --check
 
+# Lead the updated kit tree's slow library back to the kit's
+rm -rf "$work/wrong_tree"
+cp -r "$work/good" "$work/wrong_tree"
+for file in lib/*.lib lef/*.lef openrcx/*.rules; do
+  ln -sfn "$(realpath "$work/wrong_tree/$file")" "$work/wrong_tree/pdk/ihp-sg13g2/$(sed 's#^lib/#libs.ref/sg13g2_stdcell/lib/#; s#^lef/#libs.ref/sg13g2_stdcell/lef/#; s#^openrcx/#libs.tech/librelane/openrcx/#' <<<"$file")"
+done
+ln -sfn "$kit/$lib" "$work/wrong_tree/pdk/ihp-sg13g2/$lib"
+expect wrong_tree fail "$lib does not lead to" --kit "$kit" --out "$work/wrong_tree" --check
+
 # Check a good update again
 expect recheck pass "kit_update: PASS" --kit "$kit" --out "$work/good" --check
 

@@ -53,6 +53,9 @@ schedule() {
 }
 step schedule schedule
 
+# Kit update views, and their script's failures on altered inputs
+step kit-update make kit-update-test PYTHON_EXE=python3
+
 # Sign-off checks on the sources
 step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
 

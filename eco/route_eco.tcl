@@ -1,0 +1,105 @@
+# Kit update ECO, cell replacement and routing
+
+source flow/config.tcl
+source flow/layout_config.tcl
+source flow/route_config.tcl
+set_thread_count $threads
+set kit_update_dir [expr {[info exists ::env(KIT_UPDATE_DIR)] ? $::env(KIT_UPDATE_DIR) : "build/kit_update"}]
+set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/flow/final.odb"}]
+set reports $out_dir/reports
+file mkdir $reports
+
+# Stop unless PDK_ROOT leads to the updated kit. The flow scripts that follow this one
+# (repair, fill, views) read the kit only through PDK_ROOT.
+source $kit_update_dir/replacements.tcl
+foreach corner {slow fast} {
+  set handle [open $cell_lib($corner)]
+  set text [read $handle]
+  close $handle
+  foreach name $banned_cells {
+    if {[regexp "cell\\s*\\(\\s*\"?$name\\M" $text]} {
+      error "eco: $cell_lib($corner) still holds $name, so PDK_ROOT is not the updated kit"
+    }
+  }
+}
+puts "eco: timing views without the banned cells, extraction rules $rcx_rules"
+
+# Read the installed kit's Liberty in this session, which times nothing. The frozen database
+# still holds the banned cells, and swapping a master that has no Liberty cell crashes the timer.
+set installed_kit $::env(INSTALLED_PDK_ROOT)/ihp-sg13g2/libs.ref
+foreach corner {slow fast} {
+  set cell_lib($corner) [string map [list $kit $installed_kit] $cell_lib($corner)]
+}
+source flow/libraries.tcl
+read_db $input_db
+puts "eco: read $input_db"
+set block [ord::get_db_block]
+
+# Free the fill and open an incremental routing session before any edit
+remove_fillers
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Replace every banned instance
+source eco/swap_cells.tcl
+
+# Legalize the new and swapped cells only, with every other cell locked in place
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst [concat $swapped $created] {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Check legality without the padding, which the tree and repair cells never had
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_connect
+
+# Stop on any banned instance left
+set remaining {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $banned_cells} {
+    lappend remaining [$inst getName]
+  }
+}
+if {[llength $remaining]} {
+  error "eco: [llength $remaining] banned instances left, such as [lindex $remaining 0]"
+}
+puts "eco: no banned instance left"
+
+# Remove the wires of every net on a new or swapped cell, so that the router draws them again
+set rerouted {}
+foreach inst [concat $swapped $created] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Route the changed nets. Antennas are repaired by the repair stage that follows.
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+
+write_db $out_dir/route.odb
+puts "eco: wrote $out_dir/route.odb"
