@@ -82,16 +82,27 @@ if {[llength $remaining]} {
 }
 puts "eco: no banned instance left"
 
-# Remove the wires of every net on a new or swapped cell, so that the router draws them again
+# Remove the wires of every net on a new or swapped cell, so that the router draws them again.
+# Nets on a macro or port pin are routed again too, because a new session cannot read back
+# the router's paths that begin on an extended point there (DRT-1010).
 set rerouted {}
-foreach inst [concat $swapped $created] {
+foreach inst [concat $swapped $created [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
     dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set rerouted [$net getName] 1
+  }
+}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 puts "eco: [dict size $rerouted] nets to route again"

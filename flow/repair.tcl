@@ -153,12 +153,25 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Remove the wires of every net whose pins changed, so that the router draws them again
+# Remove the wires of every net whose pins changed, so that the router draws them again.
+# Nets on a macro or port pin are routed again too. The router writes some of their paths
+# from an extended point on the pin, and a later session cannot read such a path back
+# (DRT-1010, a non-orthogonal wire, in run 11).
 set rerouted 0
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins
+    || [llength [$net getBTerms]] > 0}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set changed 1
+        break
+      }
+    }
+  }
   if {!$changed} {
     foreach iterm [$net getITerms] {
       set inst_name [[$iterm getInst] getName]
