@@ -82,33 +82,20 @@ if {[llength $remaining]} {
 }
 puts "eco: no banned instance left"
 
-# Remove the wires of every net on a new or swapped cell, so that the router draws them again.
-# Nets on a macro or port pin are routed again too, because a new session cannot read back
-# the router's paths that begin on an extended point there (DRT-1010).
+# Remove every signal wire, so that the router draws the whole design again from the
+# guides, which global routing updates for the changed nets. A new session cannot take over
+# the router's earlier wires (DRT-1010 and 1.67 million violations in run 11's repair stage).
 set rerouted {}
-foreach inst [concat $swapped $created [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set rerouted [$net getName] 1
-  }
-}
-foreach name [dict keys $rerouted] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
   }
 }
 puts "eco: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Route the changed nets. Antennas are repaired by the repair stage that follows.
+# Route the design. Antennas are repaired by the repair stage that follows.
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 

@@ -38,12 +38,7 @@ source flow/clock_report.tcl
 set_dont_use $dont_use_cells
 report_clock_figures repair_before
 
-# Record each net's pins and each cell's master before the repair
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
-}
+# Record each cell's master before the repair
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -153,36 +148,14 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Remove the wires of every net whose pins changed, so that the router draws them again.
-# Nets on a macro or port pin are routed again too. The router writes some of their paths
-# from an extended point on the pin, and a later session cannot read such a path back
-# (DRT-1010, a non-orthogonal wire, in run 11).
+# Remove every signal wire, so that the router draws the whole design again from the
+# guides. Global routing has updated the guides of the nets that the repair changed. A new
+# session cannot take over the router's earlier wires: in run 11 it failed to read paths
+# that start on an extended point at macro and port pins (DRT-1010), and with those nets
+# removed its first pass over the remaining wires found 1.67 million violations.
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins
-    || [llength [$net getBTerms]] > 0}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst_name [[$iterm getInst] getName]
-      if {![dict exists $masters_before $inst_name] ||
-          [dict get $masters_before $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
@@ -190,7 +163,7 @@ foreach net [$block getNets] {
 puts "repair: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
 
-# Route the changed nets and repair their antennas
+# Route the design and repair its antennas
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $out_dir/repair_routed.odb
 for {set round 0} {$round < 2} {incr round} {
