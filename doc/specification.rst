@@ -974,11 +974,13 @@ banned cells removed from the Liberty files and the layer RC and extraction
 rules scaled. The frozen RTL and scripts stay as they are, so make can rebuild
 the frozen database. The ECO is a script on that routed database. It replaces
 each banned instance, legalizes in the free space that 53% utilization leaves,
-reroutes the touched nets, repairs timing at the new capacitance and writes
-its own GDS. Any RTL or test change is a patch in ``eco/`` that make applies
-to a copy. The ECO signs off as the variant ``eco`` of the same configuration
-(``fpe-eco``), under the same limits, with a ``[frozen]`` table and its own
-checks for no banned instance and the scaled extraction at every corner.
+updates the guides of the touched nets, routes the design again, repairs
+timing at the new capacitance and writes its own GDS. Any RTL or test change
+is a patch in ``eco/`` that make applies to a copy. The ECO signs off with its
+own configuration (level ``fpe_eco``), which shares the frozen design's
+settings and limits and adds a ``[frozen]`` table, the updated Liberty and the
+scaled extraction rules at every corner. The ECO script stops on any banned
+instance left, and the updated Liberty has no timing for one.
 
 The 10% capacitance rise is estimated to cost 0.15 to 0.3 ns on a full-cycle
 path of drive-1 cells, and the replacements up to another 0.15 ns where an

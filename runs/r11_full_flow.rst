@@ -1,0 +1,75 @@
+Run 11: the whole flow on a new machine, and the repair stage's routing
+=====================================================================
+
+The machine that held runs 7 to 10 was replaced, and every build result was lost with
+it. Run 11 rebuilt the design from synthesis with the flow of commit 820d4bb, which leaves
+4 um between the middle capture pair, at 12 threads (14 from the repair stage on).
+
+Synthesis to routing
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis
+     - 72
+     - 79 clock gates, 6,936 flops
+   * - Floorplan to power grid
+     - 13
+     - core 2132.64 x 1523.34 um, west channels 280.1 um inside the halos
+   * - Global placement, stitching, placement
+     - 239
+     - 16 chains of at most 472 flops; 557 buffers for 335 capacitance violations
+   * - Clock trees
+     - 629
+     - clk_core -0.105 ns setup (slow), hold met at both corners
+   * - Global routing and setup repair
+     - about 420
+     - 7.31 m of wire, no overflow; clk_core -1.359, then -0.507, then -0.001 ns
+   * - Detailed routing
+     - about 2,970
+     - 74,296 violations after the first pass, none after the twelfth; 367 nets over
+       the antenna ratio
+
+The tree stage took 10.5 minutes against 24.6 in run 9, which shared the machine with
+other runs. Global routing read 7.31 m against run 9's 7.73 m on the same settings.
+
+Repair stage
+------------
+
+On the extracted routed design the repair stage read, before any change::
+
+    repair_before: slow clk_core setup_slack -0.942
+    repair_before: tns_setup -3.324
+    repair_before: slow clk_core hold_slack -0.46
+    repair_before: fast clk_core hold_slack -0.227
+
+Run 8 had read -8.137 ns on run 7's routed design, whose stages estimated wires with the
+technology LEF's RC. With the fitted estimates (run 9's record) the routed design comes
+within 1 ns of its global-route figure.
+
+Seventeen buffers delayed the clocks of early port registers, repair_design inserted 33
+buffers for 86 capacitance violations, setup repair met at the slow corner after resizing
+four cells, and hold repair inserted 382 buffers and stopped at its 60 iterations within
+0.052 ns of its 0.05 ns margin, so that no endpoint was left below zero.
+
+The stage then failed twice in detailed routing:
+
+- First try (flow/repair.tcl of commit 820d4bb): the router stopped while reading the design::
+
+      [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2147.52, 843.36)
+          end=(2136.96, 843.78), layer Metal3 on net coef_data[6]
+
+  The route stage's wires hold paths that start on an extended point at a pin. Of 75,590
+  routed nets, 476 had one, 406 at SRAM pins and 70 at ports. The router writes them, but
+  a new session reads the extension and the end of the path before it as one segment.
+- Second try (commit 960dd09), with the wires of every net on a macro or port pin removed:
+  the first pass over the remaining wires found 1,671,330 violations (832,645 Metal3
+  shorts), against 74,296 in the route stage's first pass from the guides.
+
+Since commit 11c68b8 the stage removes every signal wire after the incremental global
+route and routes the whole design again from the guides. The antenna rounds that follow
+stay in the same router session, which keeps its own wires.
