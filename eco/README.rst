@@ -73,9 +73,9 @@ in ``build/eco``. ``eco/route_eco.tcl`` removes the fill and replaces every bann
 replacements are built as new instances at the old location. A tie-low cell serves at most
 8 C1 pins within 40 um, as in placement. Every cell that did not change is locked while
 ``detailed_placement`` legalizes the rest, and the script fails if a banned instance is
-left. Incremental global routing updates the guides of the changed nets, and the whole
-design is then routed again in detail from the guides, because a new session cannot take
-over the router's earlier wires.
+left. The whole design is then routed again, globally and in detail, because a new
+session can neither take over the router's earlier wires nor route the changed nets
+incrementally (run 11's record).
 
 The stages after it are the flow's own (``flow/repair.tcl``, ``flow/finish.tcl`` and the
 views), run with ``PDK_ROOT`` leading to ``build/kit_update/pdk``. That tree holds the

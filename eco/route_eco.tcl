@@ -35,13 +35,8 @@ read_db $input_db
 puts "eco: read $input_db"
 set block [ord::get_db_block]
 
-# Free the fill and open an incremental routing session before any edit
+# Free the fill
 remove_fillers
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Replace every banned instance
 source eco/swap_cells.tcl
@@ -82,18 +77,25 @@ if {[llength $remaining]} {
 }
 puts "eco: no banned instance left"
 
-# Remove every signal wire, so that the router draws the whole design again from the
-# guides, which global routing updates for the changed nets. A new session cannot take over
-# the router's earlier wires (DRT-1010 and 1.67 million violations in run 11's repair stage).
-set rerouted {}
+# Remove every signal wire and route the whole design again, globally and then in detail.
+# A new session can neither take over the router's earlier wires nor route the changed nets
+# incrementally (run 11's record).
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    dict set rerouted [$net getName] 1
+    incr rerouted
   }
 }
-puts "eco: [dict size $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $rerouted nets to route again"
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -critical_nets_percentage 0 -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
 
 # Route the design. Antennas are repaired by the repair stage that follows.
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

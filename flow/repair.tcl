@@ -87,13 +87,6 @@ proc delay_early_port_registers {} {
 }
 
 # Repair on the extracted wires
-set bottom_layer [lindex $signal_layers 0]
-set top_layer [lindex $signal_layers end]
-set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 delay_early_port_registers
 report_clock_figures repair_skewed
 repair_design
@@ -148,11 +141,12 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Remove every signal wire, so that the router draws the whole design again from the
-# guides. Global routing has updated the guides of the nets that the repair changed. A new
-# session cannot take over the router's earlier wires: in run 11 it failed to read paths
-# that start on an extended point at macro and port pins (DRT-1010), and with those nets
-# removed its first pass over the remaining wires found 1.67 million violations.
+# Remove every signal wire and route the whole design again, globally and then in detail.
+# A new session cannot take over the router's earlier wires: in run 11 it failed to read
+# paths that start on an extended point at macro and port pins (DRT-1010), and with those
+# nets removed its first pass over the remaining wires found 1.67 million violations.
+# Incremental global routing in a new session gave the changed nets guides of up to 4.7 mm
+# on Metal5 for a 72 x 136 um net, as it does not see the other nets' routes.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -161,7 +155,14 @@ foreach net [$block getNets] {
   }
 }
 puts "repair: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -critical_nets_percentage 0 -congestion_iterations 50 -congestion_report_file $reports/repair_congestion.rpt
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
 
 # Route the design and repair its antennas
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -verbose 1
