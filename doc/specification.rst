@@ -974,7 +974,7 @@ banned cells removed from the Liberty files and the layer RC and extraction
 rules scaled. The frozen RTL and scripts stay as they are, so make can rebuild
 the frozen database. The ECO is a script on that routed database. It replaces
 each banned instance, legalizes in the free space that 53% utilization leaves,
-updates the guides of the touched nets, routes the design again, repairs
+routes the design again, repairs
 timing at the new capacitance and writes its own GDS. Any RTL or test change
 is a patch in ``eco/`` that make applies to a copy. The ECO signs off with its
 own configuration (level ``fpe_eco``), which shares the frozen design's

@@ -70,6 +70,21 @@ The stage then failed twice in detailed routing:
   the first pass over the remaining wires found 1,671,330 violations (832,645 Metal3
   shorts), against 74,296 in the route stage's first pass from the guides.
 
-Since commit 11c68b8 the stage removes every signal wire after the incremental global
-route and routes the whole design again from the guides. The antenna rounds that follow
-stay in the same router session, which keeps its own wires.
+- Third try (commit 11c68b8), with every signal wire removed after the incremental global
+  route: detailed routing converged (72,941 violations after the first pass, none after
+  the ninth), check_antennas found 365 nets, and 487 diodes went in. The database before
+  the diodes (repair_routed.odb) was filled and extracted in a scratch folder, and the
+  sign-off timing group read -6.017 ns at the slow corner, 823 endpoints::
+
+      3  820.7089    0.3222    0.3138    9.7705 ^ place20083/X (sg13g2_buf_8)
+      8  990.3795    6.2196    5.3455   15.1160 ^ fanout38683/X (sg13g2_buf_1)
+
+  The net of repair buffer fanout38683 spans 72 x 136 um, but its guides held 4,752 um of
+  Metal5 and it was routed at 4,588 um. Incremental global routing in a session that read a
+  routed database does not see the other nets' routes, and gave the changed nets such
+  detours. The run was stopped in its second antenna round.
+
+Since commit edd8764 the stage removes every signal wire, routes globally as the route
+stage does, puts diodes on the global routes' antenna violations and routes in detail.
+The antenna rounds that follow stay in the same router session, which keeps its own wires.
+The ECO's routing script does the same.
