@@ -88,3 +88,84 @@ Since commit edd8764 the stage removes every signal wire, routes globally as the
 stage does, puts diodes on the global routes' antenna violations and routes in detail.
 The antenna rounds that follow stay in the same router session, which keeps its own wires.
 The ECO's routing script does the same.
+
+Fourth try and its sign-off
+---------------------------
+
+With the flow of commit edd8764 the repair stage routed globally (diodes on 170 nets'
+global routes), and detailed routing converged in eleven passes (73,737 violations after
+the first). check_antennas then found 309 nets, and the first antenna round cut that to
+29. The database before the antenna rounds (repair_routed.odb) was filled in a scratch
+folder (76,555 cells without fill, 1,172,835 um2 of standard cells, 60.6% of the core) and
+signed off there in the timing, logic and layout groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Passed
+     - Open
+   * - logic
+     - size, structure, equiv, crossings (8 of 8)
+     -
+   * - timing
+     - parasitics, corners, constrained, exceptions, sdc
+     - slack, electrical, clocks
+   * - layout
+     - placement, grid
+     - antenna (309 nets, worst ratio 260.8)
+
+From the timing group::
+
+    fail setup/func/slow_1p08V_125C: -1.9288 ns, g_cell[1].u_rot.operand_x[19]$_DFF_P_/Q to
+        g_cell[1].u_rot.a_r_sum[33]$_DFF_P_/D; 103 of 14247 endpoints miss, by 118.4 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.16955 ns, u_capture.beat_data[14]$_DFF_P_/Q to
+        u_capture.fwd_even[14]$_DFF_P_/D; 32 of 14236 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: 94 pins over; worst g_cell[1].u_rot.column_x[200]$_DFF_P_/Q 546.5 fF
+    fail slew/func/typ_1p20V_25C (clocks): 843.84 ps at u_regressor.obs_data[22]$_DFF_P_/CLK; 101 of 6936 pins over
+
+Every port register was within 0.5 ns of its clock's mean arrival, which run 8 missed by
+0.9 ns on clk_cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner, extracted)
+     - Run 8 (run 7's routing)
+     - Run 11
+   * - Worst setup
+     - -8.137 ns
+     - -1.929 ns
+   * - Endpoints missing setup
+     - 2,471
+     - 103
+   * - Worst hold (fast)
+     - -0.665 ns
+     - -0.170 ns
+   * - Capacitance pins over
+     - 850
+     - 94
+
+The worst path shows where the rest comes from::
+
+     2  423.3014    1.3404    1.1704    4.5482 ^ g_cell[1].u_rot.operand_x[19]$_DFF_P_/Q
+     1   14.4291    0.1227    1.0764    5.6246 ^ hold38776/X (sg13g2_dlygate4sd3_1)
+     8  454.4735    2.8665    1.9897    7.6143 ^ fanout38705/X (sg13g2_buf_1)
+
+fanout38705, a buffer from the repair stage's repair_design, drives eight loads spread over
+236 x 1,191 um. The legalization of the repair's cells, with every other cell locked, moved
+one cell by 219 um. g_cell[1].u_rot.column_x[200] spans 20 x 760 um and was routed at
+2,429 um, with 1,411 um of guides on Metal5. The repair stage judges its changes on
+estimates, and the following full routing gives such nets detours that it never saw.
+
+Not done in this run: the kit's DRC decks, LVS, power and IR on run 11's GDS, the
+project's own checks, the hand-off views, and the kit-update ECO on the routed database.
+
+Next
+----
+
+- Legalize the repair's cells with a limited displacement, or let neighbouring cells move,
+  so that no buffer lands hundreds of microns from its loads.
+- Repair once more after the full routing, on the extraction, with only a detailed-routing
+  ECO of the changed nets in the same session.
+- Find why global routing gives some nets three times their extent on Metal5.

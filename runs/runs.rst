@@ -128,3 +128,14 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - not read
      - r10_repair_on_run7.rst
+   * - 11
+     - 820d4bb to route, edd8764 for the repair stage
+     - repair stage routed; sign-off timing, logic and layout groups on its database before the antenna rounds
+     - -1.929 (sign-off, extracted); -0.001 at global route
+     - -118.4
+     - -0.170 (fast, clk_cap)
+     - 0
+     - 0 (router); 309 antenna nets before the antenna rounds; drc deck not run
+     - 76,555
+     - 1,172,835
+     - r11_full_flow.rst
