@@ -93,7 +93,7 @@ Fourth try and its sign-off
 ---------------------------
 
 With the flow of commit edd8764 the repair stage routed globally (diodes on 170 nets'
-global routes), and detailed routing converged in eleven passes (73,737 violations after
+global routes), and detailed routing converged in ten passes (73,737 violations after
 the first). check_antennas then found 309 nets, and the first antenna round cut that to
 29. The database before the antenna rounds (repair_routed.odb) was filled in a scratch
 folder (76,555 cells without fill, 1,172,835 um2 of standard cells, 60.6% of the core) and
