@@ -71,18 +71,18 @@ $(SUMS)/cts.odb.sum: flow/cts.tcl flow/clock_report.tcl flow/scan_trace.tcl flow
 # and every later stage runs on the updated kit (make eco)
 ifdef ECO_INPUT
 $(SUMS)/route.odb.sum: eco/route_eco.tcl eco/swap_cells.tcl $(KIT_UPDATE)/replacements.tcl $(ECO_INPUT) \
-  flow/route_config.tcl $(LAYOUT_CONFIG)
+  flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 $(FLOW)/route.odb: $(SUMS)/route.odb.sum
 	mkdir -p $(LOGS)
 	/usr/bin/time -f 'eco %e s' -o $(LOGS)/route.time $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(LOGS)/route.log \
 	  | grep -E '^(eco|swap):|ERROR'
 	cat $(LOGS)/route.time
 else
-$(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb constraints/fpe_func.sdc \
+$(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/cts.odb constraints/fpe_func.sdc \
   $(LAYOUT_CONFIG)
 endif
 
-$(SUMS)/repair.odb.sum: flow/repair.tcl flow/route_config.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
+$(SUMS)/repair.odb.sum: flow/repair.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl $(FLOW)/route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 
 $(FLOW)/%.odb: $(SUMS)/%.odb.sum
 	mkdir -p $(LOGS)

@@ -97,9 +97,33 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
 
-# Route the design. Antennas are repaired by the repair stage that follows.
+# Route the design in detail
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
+write_db $out_dir/route_detailed.odb
+
+# Repair timing on the extraction with the updated rules, in this session (flow/route_repair.tcl),
+# and the antennas. The repair may not use the banned cells, whose Liberty this session holds.
+set ::clock_tree_built 1
+set scan_free 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
+source flow/clock_report.tcl
+set_dont_use [concat $dont_use_cells $banned_cells]
+source flow/route_repair.tcl
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+  lassign [read_routed_slack eco_extracted_$round] setup_slack hold_slack
+  if {$round > 0 && $setup_slack >= 0 && $hold_slack >= 0} break
+  repair_routed_round eco_extracted_$round
+}
+repair_routed_antennas $route_antenna_rounds
+
+# Stop on any banned instance that the repair brought back
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $banned_cells} {
+    error "eco: the repair used [[$inst getMaster] getName] for [$inst getName]"
+  }
+}
 
 write_db $out_dir/route.odb
 puts "eco: wrote $out_dir/route.odb"

@@ -82,12 +82,21 @@ check_placement -verbose
 global_connect
 write_db $out_dir/route_ready.odb
 
-# Route in detail. Antennas that the detailed wires leave are repaired in the repair stage
-# (flow/repair.tcl), after its own changes are routed: each round of antenna repair reruns
-# the router's first passes, and in run 7 the round here took over an hour.
+# Route in detail
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/route_antennas.txt
+write_db $out_dir/route_detailed.odb
+
+# Repair timing on the extraction and route the changed nets again, in this session, where
+# the global routes are still at hand (flow/route_repair.tcl). Then repair the antennas
+# that the detailed wires leave.
+source flow/route_repair.tcl
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+  lassign [read_routed_slack route_extracted_$round] setup_slack hold_slack
+  if {$round > 0 && $setup_slack >= 0 && $hold_slack >= 0} break
+  repair_routed_round route_extracted_$round
+}
+repair_routed_antennas $route_antenna_rounds
 
 write_db $out_dir/route.odb
 puts "route: wrote $out_dir/route.odb"

@@ -8,7 +8,18 @@ set clock_layers {Metal2 Metal5}
 set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 
-# Repair after routing
+# Repair after detailed routing, in the routing session (flow/route_repair.tcl). Setup is
+# repaired to a small margin, since the nets that are routed again come out longer than
+# their global routes. A second round runs while setup or hold still misses.
+set route_repair_setup_margin 0.1
+set route_repair_rounds 2
+set route_antenna_rounds 3
+# Register clock pins over this slew at the slow corner get a buffer of their own, in groups
+# along the net of at most the span (um). The specification's clock slew limit is 0.15 ns at
+# the typical corner.
+set clock_split_slew 0.16
+set clock_split_span 120.0
+set clock_split_buffer sg13g2_buf_8
 set route_hold_margin 0.05
 set route_hold_iterations 60
 set hold_delay_cell sg13g2_dlygate4sd3_1

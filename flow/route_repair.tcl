@@ -1,0 +1,255 @@
+# Timing repair on the extracted routed design, inside the session that routed it
+#
+# Sourced by flow/route.tcl and eco/route_eco.tcl after their detailed routing. The
+# router's global routes are still in memory here, so the changed nets are routed again
+# incrementally and the other nets keep their wires. A new session can do neither: in
+# run 11 it failed to read routed paths that start on an extended pin point (DRT-1010),
+# its first pass over the remaining wires found 1.67 million violations, and incremental
+# global routing gave changed nets detours of up to 4.7 mm on Metal5. Routing every net
+# again instead cost 1.35 ns of setup (runs/r11_full_flow.rst).
+#
+# Needs flow/config.tcl, flow/layout_config.tcl and flow/clock_report.tcl, the SDC read and
+# the clocks propagated.
+
+source flow/route_config.tcl
+
+# Extract the routed wires in a session of its own (flow/extract.tcl), which leaves this
+# session's wires and the router's patches on them as they are, and scale the result to
+# the corners, as the views do
+proc read_extracted {name} {
+  global out_dir rc_scale threads
+  write_db $out_dir/${name}_extract.odb
+  exec env EXTRACT_DB=$out_dir/${name}_extract.odb EXTRACT_SPEF=$out_dir/${name}_typ.spef \
+    openroad -exit -no_init -threads $threads flow/extract.tcl >& $out_dir/logs/${name}_extract.log
+  file delete $out_dir/${name}_extract.odb
+  set handle [open $out_dir/${name}_typ.spef]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} $rc_scale {
+    set handle [open $out_dir/${name}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $handle
+    read_spef -corner $corner $out_dir/${name}_$corner.spef
+  }
+  # Let the repairs time unchanged nets on the extraction and estimate only the nets that
+  # they change, from the incremental global routes. Without this, repair_design in a session
+  # that estimated global routes before would estimate every net again.
+  est::set_parasitics_src detailed_routing
+}
+
+# Delay the clock of port registers that come early. Registers of clk_cap sit in both west
+# channels, and the routed branch around the middle memories made the ones beside the pins
+# up to 0.6 ns earlier than the mean, outside the window that port budgets assume.
+proc delay_early_port_registers {} {
+  global port_skew_buffer port_skew_target port_skew_stages
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [port_register_pins]
+  set added 0
+  for {set stage 0} {$stage < $port_skew_stages} {incr stage} {
+    set groups {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      set mean [mean_clock_arrival $clock slow]
+      dict for {pin corners} $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $names $name] || ![dict exists $corners slow]} continue
+        set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+        if {$offset < -$port_skew_target} {
+          dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+    }
+    if {[dict size $groups] == 0} break
+    dict for {net pins} $groups {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+      insert_buffer -buffer_cell $port_skew_buffer -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+        -buffer_name port_skew_${::repair_tag}_$added -net_name port_skew_net_${::repair_tag}_$added
+      incr added
+    }
+    puts "repair: port register clocks delayed, round $stage, [dict size $groups] nets"
+  }
+  puts "repair: $added port skew buffers"
+}
+
+# Split clock nets whose register pins see a slow edge. Some leaf nets of the trees in the
+# west channels reach registers over 500 um or more of the channel's height, and run 11 had
+# 844 ps of clock slew at the typical corner there (the specification's limit is 150 ps).
+# The pins over the limit at the slow corner are grouped along the net's longer side into
+# spans of at most clock_split_span, and each group gets its own buffer at its centre.
+proc split_slow_clock_nets {} {
+  global clock_split_slew clock_split_span clock_split_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_split_slew} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set added 0
+  dict for {net pins} $over {
+    set placed {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      lappend placed [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin]
+    }
+    set xs [lmap p $placed {lindex $p 0}]
+    set ys [lmap p $placed {lindex $p 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set groups {}
+    set group {}
+    set start 0.0
+    foreach p [lsort -real -index $axis $placed] {
+      if {[llength $group] && [lindex $p $axis] - $start > $clock_split_span} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set start [lindex $p $axis]
+      }
+      lappend group $p
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+      insert_buffer -buffer_cell $clock_split_buffer -net [get_nets $net] -load_pins [lmap p $group {lindex $p 2}] \
+        -location [list $x $y] -buffer_name clock_split_${::repair_tag}_$added -net_name clock_split_net_${::repair_tag}_$added
+      incr added
+    }
+  }
+  puts "repair: [dict size $over] clock nets with register pins over [format %.3f $clock_split_slew] ns, $added buffers"
+}
+
+# Delay the data pins that the hold repair left. It stops on a few endpoints in each round,
+# and a delay cell on the endpoint's own pin mends them.
+proc mend_hold_endpoints {} {
+  global hold_delay_cell hold_mend_setup_floor
+  set mended 0
+  for {set round 0} {$round < 3} {incr round} {
+    # Take the endpoints' names first: each insertion invalidates the paths found before it
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0 -sort_by_slack]
+    set endpoints [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
+    set count 0
+    foreach name $endpoints {
+      if {[string first / $name] < 0} {
+        # An output port: delay the input of the buffer that drives it
+        set port [get_ports -quiet $name]
+        if {$port eq "" || [get_property $port slack_max] < $hold_mend_setup_floor} continue
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+        if {[llength $drivers] != 1} continue
+        set pin [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+        if {[llength $pin] != 1} continue
+      } else {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < $hold_mend_setup_floor} continue
+      }
+      insert_buffer -buffer_cell $hold_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name hold_mend_${::repair_tag}_$mended -net_name hold_mend_net_${::repair_tag}_$mended
+      incr mended
+      incr count
+    }
+    puts "repair: hold round $round, [llength $endpoints] endpoints below zero, $count mended"
+    if {$count == 0} break
+  }
+  puts "repair: $mended delay cells on hold endpoints"
+}
+
+# An instance's master, place and nets, to find what a repair changed. A removed buffer
+# shows as its loads' new net.
+proc instance_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
+proc instance_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [instance_state $inst]
+  }
+  return $states
+}
+
+# Extract the routed design and report its figures. Returns the worst setup and hold slack.
+proc read_routed_slack {tag} {
+  read_extracted $tag
+  report_clock_figures $tag
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "repair: $tag on extraction, worst setup [format %.3f $setup_slack] ns, worst hold [format %.3f $hold_slack] ns"
+  return [list $setup_slack $hold_slack]
+}
+
+# One round on the extraction just read: repair setup and hold, legalize, and route the
+# changed nets again
+proc repair_routed_round {tag} {
+  global out_dir reports route_repair_setup_margin route_hold_margin route_hold_iterations
+  set ::repair_tag $tag
+  set block [ord::get_db_block]
+  set before [instance_states]
+  global_route -start_incremental
+  delay_early_port_registers
+  split_slow_clock_nets
+  repair_design
+  repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_iterations -verbose
+  mend_hold_endpoints
+
+  # Legalize with every cell free: with the unchanged cells locked, run 11 put a repair
+  # buffer 219 um from its place, on the worst path of the routed design.
+  detailed_placement
+  check_placement -verbose
+
+  # Remove the wires of every net on a new, resized, moved or reconnected cell, and route
+  # them again
+  set changed_insts 0
+  set dirty {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} continue
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "repair: $tag changed $changed_insts instances, [dict size $dirty] nets to route again ($destroyed had wires)"
+  global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+  global_connect
+  detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Repair antennas that the detailed wires leave, in rounds of diodes and rerouting
+proc repair_routed_antennas {rounds} {
+  global reports antenna_diode antenna_margin
+  for {set round 0} {$round < $rounds} {incr round} {
+    set violations [check_antennas -report_file $reports/route_antennas.txt]
+    puts "repair: $violations antenna violations, round $round"
+    if {$violations == 0} break
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -output_drc $reports/route_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  set violations [check_antennas -report_file $reports/route_antennas.txt]
+  puts "repair: $violations antenna violations left"
+}
