@@ -158,14 +158,67 @@ one cell by 219 um. g_cell[1].u_rot.column_x[200] spans 20 x 760 um and was rout
 2,429 um, with 1,411 um of guides on Metal5. The repair stage judges its changes on
 estimates, and the following full routing gives such nets detours that it never saw.
 
-Not done in this run: the kit's DRC decks, LVS, power and IR on run 11's GDS, the
-project's own checks, the hand-off views, and the kit-update ECO on the routed database.
+Final database and the whole sign-off
+-------------------------------------
 
-Next
-----
+The repair stage ended in the next session: after the first antenna round 29 nets were
+left, after the second 5. Its own extraction then read::
 
-- Legalize the repair's cells with a limited displacement, or let neighbouring cells move,
-  so that no buffer lands hundreds of microns from its loads.
-- Repair once more after the full routing, on the extraction, with only a detailed-routing
-  ECO of the changed nets in the same session.
-- Find why global routing gives some nets three times their extent on Metal5.
+    repair: slow clk_core setup_slack -2.294
+    repair: tns_setup -155.965
+    repair: fast clk_cap hold_slack -0.193
+
+The fill stage (flow/finish.tcl) gave 77,197 cells without fill and 150,921 fill cells,
+1,176,330 um2 of standard cells, 60.7% of the core; every hand-off view was written from
+it. The whole sign-off command then ran on copies of that database and GDS (a scratch
+configuration that names them, ``signoff run ... --record -j 4``, 58 minutes) and wrote
+runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, size, placement, structure, crossings (8 of 8), grid, equiv, lvs (11 of
+       11, SRAMs as black boxes), parasitics, corners, constrained, exceptions, sdc, power
+       (101.4 mW), macros, ir, gatesim (22 of 22), rtl, mutants, goals
+   * - open
+     - slack, electrical, clocks, antenna (5 nets), drc
+   * - fail
+     - routing, record (the pending row for the missing record, now removed)
+
+From the report::
+
+    fail setup/func/slow_1p08V_125C: -2.1044 ns, g_cell[1].u_rot.operand_x[19]$_DFF_P_/Q to
+        g_cell[1].u_rot.a_r_sum[33]$_DFF_P_/D; 108 of 14247 endpoints miss, by 135.5 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.1678 ns, u_capture.beat_data[14]$_DFF_P_/Q to
+        u_capture.fwd_even[14]$_DFF_P_/D; 33 of 14236 endpoints miss
+    fail slew/func/slow_1p08V_125C: 118 pins over; worst u_cap_obs1.u_macro/B_ADDR[2] 2.306 ns
+        (at most 0.5952)
+    fail rules/Min_Area/Metal2: 15832 in .../routing/violations.txt
+    fail rules/Min_Area/Metal3: 2151 ...    fail rules/Min_Area/Metal4: 868 ...
+    fail rules/Metal_Spacing/Metal2: 27 ... fail rules/Metal_Spacing/Metal3: 1 ...
+        note: no wire has a patch: extract_parasitics drops them, so write the database and
+        the DEF before it
+    fail rule/M2.d: 59188 of 'Min. Metal2 area (um2) = 0.144'
+    fail rule/M2.a: 3, M2.b: 14, M3.b: 1, M3.d: 7505, M4.d: 2386
+
+The minimum-area violations have one cause: the repair stage extracted the routed design
+in its own session and then wrote the database, and extract_parasitics had dropped the
+router's patches from every wire it read. The 27 Metal2 and one Metal3 spacing markers
+were not traced further; the next run shows whether they stay once the patches do.
+
+The clock slew misses sit on 21 leaf nets of the trees of clk_cap's registers, of the
+gated clock \_035406\_ and of u_regressor.clk_regs, each reaching five to eight registers
+spread over 500 to 750 um along the west channels (read on the typical extraction of
+the views with a scratch script)::
+
+    clknet_5_9_0_u_regressor.clk_regs  sg13g2_buf_16, 7 pins, 107.5 x 718.4 um, 0.847 ns
+    clknet_3_1_0_clk_cap_regs          sg13g2_buf_16, 8 pins, 155.5 x 552.1 um, 0.449 ns
+
+The same nets read 1.16 to 1.27 times that slew at the slow corner.
+
+Commit 93414e2 answers these: the repair runs in the routing session and reroutes only
+the changed nets, extraction runs in a session of its own, and register clock pins over
+0.16 ns at the slow corner get a buffer per group of 120 um. Run 12 takes that flow.

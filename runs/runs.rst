@@ -130,12 +130,17 @@ fast corner. Each run that decided something has a record beside this table.
      - r10_repair_on_run7.rst
    * - 11
      - 820d4bb to route, edd8764 for the repair stage
-     - repair stage routed; sign-off timing, logic and layout groups on its database before the antenna rounds
-     - -1.929 (sign-off, extracted); -0.001 at global route
-     - -118.4
-     - -0.170 (fast, clk_cap)
+     - GDS and views; whole sign-off (runs/signoff.csv)
+     - -2.104 (sign-off, extracted); -0.001 at global route
+     - -135.5
+     - -0.168 (fast, clk_cap)
      - 0
-     - 0 (router); 309 antenna nets before the antenna rounds; drc deck not run
-     - 76,555
-     - 1,172,835
+     - 0 (router); 5 antenna nets; drc: 59,188 M2.d, 7,505 M3.d, 2,386 M4.d (patches dropped by extraction), 14 M2.b, 3 M2.a, 1 M3.b
+     - 77,197
+     - 1,176,330
      - r11_full_flow.rst
+
+runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 11's
+figures: its final database, signed off with the limits and design configuration of
+commit 3017bb0 through a scratch configuration that names copies of run 11's database and
+GDS.
