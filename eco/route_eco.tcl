@@ -110,6 +110,7 @@ set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 source flow/clock_report.tcl
 set_dont_use [concat $dont_use_cells $banned_cells]
+set ::routing_session 1
 source flow/route_repair.tcl
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack eco_extracted_$round] setup_slack hold_slack

@@ -90,6 +90,7 @@ write_db $out_dir/route_detailed.odb
 # Repair timing on the extraction and route the changed nets again, in this session, where
 # the global routes are still at hand (flow/route_repair.tcl). Then repair the antennas
 # that the detailed wires leave.
+set ::routing_session 1
 source flow/route_repair.tcl
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack route_extracted_$round] setup_slack hold_slack

@@ -22,6 +22,13 @@ proc read_extracted {name} {
   exec env EXTRACT_DB=$out_dir/${name}_extract.odb EXTRACT_SPEF=$out_dir/${name}_typ.spef \
     openroad -exit -no_init -threads $threads flow/extract.tcl >& $out_dir/logs/${name}_extract.log
   file delete $out_dir/${name}_extract.odb
+  # In the routing session, estimate every net from the global routes first. The routing and
+  # legalization since the last estimate leave the estimator with nets it marked invalid,
+  # and the first buffer that a repair inserts then stops with EST-0104 (run 12's first
+  # try). The extraction read below replaces the estimate on every net.
+  if {[info exists ::routing_session]} {
+    estimate_parasitics -global_routing
+  }
   set handle [open $out_dir/${name}_typ.spef]
   set text [read $handle]
   close $handle
