@@ -22,12 +22,15 @@ proc read_extracted {name} {
   exec env EXTRACT_DB=$out_dir/${name}_extract.odb EXTRACT_SPEF=$out_dir/${name}_typ.spef \
     openroad -exit -no_init -threads $threads flow/extract.tcl >& $out_dir/logs/${name}_extract.log
   file delete $out_dir/${name}_extract.odb
-  # In the routing session, estimate every net from the global routes first. The routing and
-  # legalization since the last estimate leave the estimator with nets it marked invalid,
-  # and the first buffer that a repair inserts then stops with EST-0104 (run 12's first
-  # try). The extraction read below replaces the estimate on every net.
+  # In the routing session, estimate every net first. The routing and legalization since the
+  # last estimate leave the estimator with nets it marked invalid, and the first buffer that
+  # a repair inserts then stops with EST-0104 (run 12's first try). The estimate is from
+  # Steiner trees: repair_design walks every net, and the global routes of a net with an
+  # antenna diode in its gate's routing cell do not reach every pin (RSZ-0074 on run 11's
+  # database). The extraction read below replaces the estimate on every net, and the
+  # repairs estimate only the nets they change.
   if {[info exists ::routing_session]} {
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
   }
   set handle [open $out_dir/${name}_typ.spef]
   set text [read $handle]
@@ -38,10 +41,6 @@ proc read_extracted {name} {
     close $handle
     read_spef -corner $corner $out_dir/${name}_$corner.spef
   }
-  # Let the repairs time unchanged nets on the extraction and estimate only the nets that
-  # they change, from the incremental global routes. Without this, repair_design in a session
-  # that estimated global routes before would estimate every net again.
-  est::set_parasitics_src detailed_routing
 }
 
 # Delay the clock of port registers that come early. Registers of clk_cap sit in both west
