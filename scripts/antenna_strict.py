@@ -57,7 +57,9 @@ def main():
     parser.add_argument("--out", default="build/checks/antenna_strict")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
-    out = Path(args.out)
+    # The deck opens its report relative to the input's folder: give it absolute paths
+    out = Path(args.out).resolve()
+    gds = Path(args.gds).resolve()
     out.mkdir(parents=True, exist_ok=True)
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
     report = out / "antenna_strict.lyrdb"
@@ -65,7 +67,7 @@ def main():
 
     deck = write_deck(kit, out)
     say(f"deck {deck} from the kit's antenna deck, {len(EDITS)} edits")
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", f"log={out / 'klayout.log'}"]
     say(" ".join(command))
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
