@@ -13,33 +13,34 @@ SRAMs, an AXI4-Lite register port and three clocks.
 
 Figures are from the runs named (runs/runs.rst) and from the commits that a row names.
 The block is not signed off. The RTL is frozen at commit 758c321. Run 11 took the frozen
-RTL through the flow of commit 820d4bb to routing and the repair stage of commit edd8764,
-which is the flow of this checkout. Its sign-off figures were read on the repair stage's
-routed database before the antenna rounds, filled in a scratch folder.
+RTL through the flow of commit 820d4bb to routing and the repair stage of commit edd8764
+to its final database, GDS and hand-off views, and the whole sign-off command ran on it
+(runs/signoff.csv, commit 9a78721). The flow of this checkout moves the post-route repair
+into the routing session; run 12 took it (runs/r12_route_session_repair.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Row throughput | at most 76 cycles a row | 76 | bench, `signoff --only bench`, commit ed539f0 |
-| 512-row solve | under 40,000 cycles | 39,343 | same run |
-| Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl on the schedule of commit 2fcd6f3 |
+| 512-row solve | under 40,000 cycles | 39,343 | same run; run 11's whole sign-off |
+| Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl, run 11 |
 | clk_core setup after the clock tree (slow corner) | met, within about 5% before routing | -0.105 ns, hold met at both corners | run 11 |
-| clk_core setup at global routing, after repair | within about 5% | -0.001 ns, no overflow | run 11 |
-| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | -1.929 ns, 103 endpoints | run 11, `signoff --only timing` |
-| Hold after routing, extracted | met at every corner | -0.170 ns fast, -0.103 ns typical (32 and 12 endpoints, clk_cap) | run 11 |
-| Slew and capacitance | within Liberty and SDC limits | 94 capacitance and 82 slew pins over at the slow corner; clock slew 844 ps at the typical corner on 101 clock pins | run 11 |
+| clk_core setup at global routing, after repair | within about 5% | -0.001 ns, no overflow | runs 11 and 12 |
+| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | -2.104 ns, 108 endpoints | run 11, whole sign-off |
+| Hold after routing, extracted | met at every corner | -0.168 ns fast, -0.101 ns typical (33 and 12 endpoints, clk_cap) | run 11 |
+| Slew and capacitance | within Liberty and SDC limits | 118 slew and 117 capacitance pins over at the slow corner (worst an SRAM address pin, 2.31 ns against 0.595); clock slew 844 ps at the typical corner on 101 clock pins | run 11 |
 | Port registers against the mean clock arrival | within 0.5 ns | within, every clock and corner | run 11 |
-| Detailed routing | no violation | 0 after 10 passes; 309 antenna nets before the antenna rounds | run 11 |
-| Kit-update loss | inside the reserve | 0.394 ns at placement; not measured on a routed database | run 6 (runs/r06_kit_update_trial.rst) |
-| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 76,555 routed without fill | run 11, `signoff --only size` |
-| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 60.6% routed | run 11 |
+| Detailed routing and DRC | clean | router 0; 5 antenna nets; the sign-off routing check and the kit's deck find 59,188 M2.d and other minimum-area markers (patches dropped by extraction before the database was written, fixed in commit 93414e2) and 18 spacing or width markers | run 11 |
+| Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
+| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 77,197 in the final database without fill | run 11, `signoff` size |
+| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 60.7% final | run 11 |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | `signoff --only coverage`, commit ed539f0 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit ed539f0 |
-| Crossings, structure, equivalence | pass | pass on the routed design | run 11 |
-| Gate-level bench | pass | pass on the synthesized and placed netlists | `signoff --only gatesim`, commit 4dee8b0 |
-| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 6,691 checks; 12 targets) on run 7's routed database; not run on run 11 | `make own-checks`, run 8 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit ed539f0; run 11's whole sign-off passes the limits |
+| Crossings, structure, equivalence | pass | pass on the final database | run 11 |
+| Gate-level bench | pass | 22 of 22 on the final netlist | run 11 |
+| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets) | `make own-checks` on run 11's final database |
+| Antennas by layer, kit deck with diodes counted (own check) | clean | see Status | scripts/antenna_strict.py on run 11's GDS |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| IR drop, LVS | within 2% per rail; clean | 0.63% (7.5 mV) at 99.0 mW; pass (SRAMs as black boxes), on run 7's routing; not run on run 11 | run 8 |
-| DRC | clean | not run on run 11; run 8 found 2,070 M2.b and 4 NW.b1 markers at the abutting middle capture pair, now 4 um apart | runs/r08_first_signoff.rst |
+| Power, IR drop, LVS | within 2% per rail; clean | 101.4 mW; IR pass; LVS 11 of 11 (SRAMs as black boxes) | run 11 |
 
 ## Status
 
@@ -47,31 +48,38 @@ Closed: specification, interface and integration documents with the review table
 bit-exact model and float64 accuracy study; schedule generator for one to three
 rotation cells; full RTL at two rotation cells, frozen; self-checking testbench
 (eleven runs, every coefficient bit-exact against the model); constraints by mode;
-flow from synthesis through detailed routing with 16 scan chains, fill and hand-off
-views; a post-route repair stage that routes the whole design again after its changes;
-kit-update views and the ECO scripts (eco/); the project's own checks (scan shift,
-four-state reset simulation, targets signoff does not measure, and the kit's antenna
-deck with diodes counted by layer); CI.
+flow from synthesis through detailed routing with 16 scan chains, antenna repair, fill,
+GDS and hand-off views; the whole sign-off command run on the final database (run 11,
+runs/signoff.csv), with LVS, power, IR, crossings, equivalence, gate-level simulation,
+structure and mutants passing; kit-update views and the ECO scripts (eco/), routed in
+full once (run 13); the project's own checks (scan shift, four-state reset simulation,
+targets signoff does not measure, and the kit's antenna deck with diodes counted by
+layer); CI.
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- Timing after routing. Run 11 misses setup by 1.93 ns on 103 endpoints and hold by
-  0.17 ns on 32, and has 94 capacitance pins over, down from 8.1 ns, 2,471 endpoints and
-  850 pins in run 8. The repair stage legalizes its buffers with every other cell locked
-  (one moved 219 um), and the full routing after it gives some nets detours of three
-  times their extent. The 0.4 ns reserve for the kit update is not there.
-- Clock slew of 844 ps at the typical corner on 101 clock pins, against 150 ps.
-- Antennas: 309 nets before the repair stage's antenna rounds, 29 after the first. The
-  final database of run 11 was still being routed when these figures were written.
-- DRC, LVS, power, IR, the own checks and the hand-off views have not been run on run
-  11, and no whole `make signoff` run exists, so runs/signoff.csv does not exist yet.
-- The kit-update ECO on the routed database. eco/route_eco.tcl was tried up to global
-  routing on run 11's placed and routed-ready database (13,871 instances replaced, no
-  banned instance left); its detailed routing, repair, views and sign-off
-  (signoff/fpe_eco.toml) have not run.
-- The own antenna check (scripts/antenna_strict.py) fails as it should on its test case
-  but has not been run on a routed GDS. The SRAMs' abstracts carry no antenna values, so
-  check_antennas cannot judge nets at their edges.
+- Timing after routing. Run 11 misses setup by 2.10 ns on 108 endpoints and hold by
+  0.17 ns on 33, with 117 capacitance and 118 slew pins over. Global routing reads
+  -0.001 ns, and the extraction of the detailed routes reads about 0.94 ns worse. Every
+  way tried to repair the routed design has lost more than it gained, because the nets
+  that are routed again come out far longer than their estimates: a full new routing in
+  a new session (run 11, -0.94 to -2.29 ns) and an incremental one in the routing
+  session (run 12, -0.94 to -3.24 ns, 48 pF more on the rerouted nets). The next step is
+  to reach the margin before detailed routing (runs/r12_route_session_repair.rst).
+- Clock slew of 844 ps at the typical corner on 101 clock pins of 21 leaf nets that run
+  500 to 750 um along the west channels, against 150 ps. The routing session now splits
+  such nets; run 12 shows the split nets rerouted with detours.
+- The SRAMs of clk_core are clocked 1.38 ns before the registers' mean in run 11's final
+  database (scripts/check_targets.tcl), where the plan takes about 0.5 ns.
+- Minimum-area DRC: run 11's final database lost the router's patches to an extraction
+  before it was written (59,188 M2.d markers). The flow now extracts in a session of its
+  own; run 12's database shows the result. 18 spacing and width markers (M2.b, M2.a,
+  M3.b) are not traced.
+- Antennas: 5 nets in run 11 after two rounds.
+- The kit-update ECO: run 13 routed it in full, but its repair round stopped (its
+  script was edited while it ran), and without repair it loses 0.59 ns against run 11,
+  more than the 0.4 ns reserve. Its sign-off configuration names the frozen synthesized
+  netlist, which holds the banned cells, so size and equiv cannot run on it.
 - Three control mutants survive: a sequencer age mark and an age tag at row-0 entry,
   which only ever touch ages that hold no row, and the back-substitution clock-gate
   enable stuck at 1, which only costs power. These are readings of the RTL, not
