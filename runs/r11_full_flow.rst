@@ -1,5 +1,5 @@
 Run 11: the whole flow on a new machine, and the repair stage's routing
-=====================================================================
+=======================================================================
 
 The machine that held runs 7 to 10 was replaced, and every build result was lost with
 it. Run 11 rebuilt the design from synthesis with the flow of commit 820d4bb, which leaves

@@ -1,5 +1,5 @@
 Run 13: the kit-update ECO on run 11's final database, to GDS without post-route repair
-=====================================================================================
+=======================================================================================
 
 The ECO (eco/route_eco.tcl of commit 93414e2, updated kit tree from eco/kit_update.py)
 took run 11's final database at 4 threads, in a scratch folder, beside runs 11 and 12.

@@ -139,6 +139,28 @@ fast corner. Each run that decided something has a record beside this table.
      - 77,197
      - 1,176,330
      - r11_full_flow.rst
+   * - 12
+     - 93414e2 to 61e5be2 (route stage), from run 11's clock-tree database
+     - GDS and views; sign-off timing, layout and logic groups
+     - -1.685 (sign-off, extracted)
+     - -47.25
+     - -0.832 (fast, clk_core scan path)
+     - 0
+     - 0 (router); routing check and antenna pass
+     - 77,524
+     - 1,183,123
+     - r12_route_session_repair.rst
+   * - 13
+     - 93414e2 (ECO), on run 11's final database
+     - kit-update ECO routed in full; no post-route repair; sign-off frozen, timing, logic groups
+     - -2.691 (sign-off, updated kit)
+     - -502.2
+     - -0.446 (slow)
+     - 0
+     - 0 (router); antennas not repaired
+     - 82,734
+     - 1,260,378
+     - r13_eco_on_run11.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 11's
 figures: its final database, signed off with the limits and design configuration of
