@@ -204,6 +204,26 @@ From the report::
     fail rule/M2.d: 59188 of 'Min. Metal2 area (um2) = 0.144'
     fail rule/M2.a: 3, M2.b: 14, M3.b: 1, M3.d: 7505, M4.d: 2386
 
+Own checks on the final database (``make own-checks`` with run 11's copies): the scan
+shift simulation through all 16 chains, the four-state reset simulation on the RTL and
+the netlist, and the 12 targets that signoff does not measure pass. check_targets shows
+clk_core's 12 SRAM clock pins 1.382 ns before the registers' mean, where the plan takes
+about 0.5 ns; it reports that figure without judging it. The own antenna check first
+failed without a result (the kit's deck opened its report relative to the GDS's folder;
+fixed in commit 8534a25), and then found::
+
+    antenna_strict: Ant.b_Metal2 10 markers
+    antenna_strict: Ant.b_Metal3 20 markers
+    antenna_strict: Ant.b_Metal4 30 markers
+    antenna_strict: Ant.b_Metal5 30 markers
+    antenna_strict: Ant.b_TopMetal1 30 markers
+    antenna_strict: Ant.b_TopMetal2 30 markers
+    antenna_strict: FAIL 150 markers
+
+The deck's ratios are cumulative over the layers, which may mark one gate on several
+layers; the markers were not traced to their nets, so how many gates they stand for is
+not known.
+
 The minimum-area violations have one cause: the repair stage extracted the routed design
 in its own session and then wrote the database, and extract_parasitics had dropped the
 router's patches from every wire it read. The 27 Metal2 and one Metal3 spacing markers
