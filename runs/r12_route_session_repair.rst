@@ -182,7 +182,12 @@ Sign-off of the final database, groups timing, layout and logic
      - 5
      - 0
 
-Setup, clock slew, the patches and the antennas came out better; hold and the capture
+The decks (``signoff run signoff/fpe.toml --only decks -j 4``, 37 minutes): LVS passes
+(11 of 11, SRAMs as black boxes), and the kit's DRC deck finds nothing; its only failing
+item was the pending row written for run 11's markers. The command notes that density
+was not checked.
+
+Setup, clock slew, the patches, the DRC and the antennas came out better; hold and the capture
 clock's port registers worse, because the rerouted clock nets of clk_cap and of the
 regressor's registers are longer than the tree built them.
 

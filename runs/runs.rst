@@ -141,12 +141,12 @@ fast corner. Each run that decided something has a record beside this table.
      - r11_full_flow.rst
    * - 12
      - 93414e2 to 61e5be2 (route stage), from run 11's clock-tree database
-     - GDS and views; sign-off timing, layout and logic groups
+     - GDS and views; sign-off timing, layout, logic and decks groups
      - -1.685 (sign-off, extracted)
      - -47.25
      - -0.832 (fast, clk_core scan path)
      - 0
-     - 0 (router); routing check and antenna pass
+     - 0 (router, routing check, kit deck; density not checked); antenna pass; LVS pass
      - 77,524
      - 1,183,123
      - r12_route_session_repair.rst

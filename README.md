@@ -32,7 +32,7 @@ and the decks; the whole run with its record (runs/signoff.csv) is run 11's.
 | Hold after routing, extracted | met at every corner | -0.832 ns fast on 10 endpoints, cap_credit output -0.050 ns (run 11: -0.168 ns, 33) | run 12 |
 | Slew and capacitance | within Liberty and SDC limits | 73 slew and 115 capacitance pins over at the slow corner (an SRAM address pin 2.00 ns at the typical corner against 0.476); clock slew within 150 ps (run 11: 844 ps on 101 pins) | run 12 |
 | Port registers against the mean clock arrival | within 0.5 ns | clk_cap 1.72 ns (17 of 36), clk_core 0.53 ns (2 of 63); run 11 was within | run 12 |
-| Detailed routing and DRC | clean | router 0, sign-off routing and antenna checks pass (run 12); the kit's deck on run 11 found 59,188 M2.d and other minimum-area markers from patches that extraction dropped (fixed in commit 93414e2) and 18 spacing or width markers; run 12's deck result is in Status | runs 11, 12 |
+| Detailed routing and DRC | clean | clean: router 0, sign-off routing and antenna checks, and the kit's DRC deck (density not checked by the command) | run 12, `signoff --only decks`; run 11 had 59,188 minimum-area markers from patches that extraction dropped, fixed in commit 93414e2 |
 | Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
 | Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 77,524 in the final database without fill | run 12, `signoff` size |
 | Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 60.9% final | run 12 |
@@ -43,7 +43,7 @@ and the decks; the whole run with its record (runs/signoff.csv) is run 11's.
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets) | `make own-checks` on run 11's final database |
 | Antennas by layer, kit deck with diodes counted (own check) | clean | see Status | scripts/antenna_strict.py on run 11's GDS |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11 and 12 (101.4 mW in run 11); LVS 11 of 11 on run 11 (SRAMs as black boxes) | runs 11, 12 |
+| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11 and 12 (101.4 mW in run 11); LVS 11 of 11 on both (SRAMs as black boxes) | runs 11, 12 |
 
 ## Status
 
@@ -77,10 +77,9 @@ Open (signoff/pending lists each sign-off miss with its figure):
   corner on 101 pins, against 150 ps).
 - The SRAMs of clk_core are clocked 1.38 ns before the registers' mean in run 11's final
   database (scripts/check_targets.tcl), where the plan takes about 0.5 ns.
-- DRC: run 11's final database lost the router's patches to an extraction before it was
-  written (59,188 M2.d markers and 18 spacing and width markers). Since commit 93414e2
-  the flow extracts in a session of its own, and run 12's routing check passes; the
-  kit's deck on run 12's GDS is reported in runs/r12_route_session_repair.rst.
+- DRC density: the sign-off command's deck notes that density was not checked. Run 12 is
+  otherwise clean in the deck (run 11's markers came from patches dropped by extraction,
+  fixed in commit 93414e2).
 - Antennas: none in run 12 after three rounds (run 11: 5 nets). The own antenna check
   (kit deck with diodes counted by layer) is reported in runs/r11_full_flow.rst.
 - The kit-update ECO: run 13 routed it in full, but its repair round stopped (its
