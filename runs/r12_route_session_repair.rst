@@ -187,7 +187,23 @@ The decks (``signoff run signoff/fpe.toml --only decks -j 4``, 37 minutes): LVS 
 item was the pending row written for run 11's markers. The command notes that density
 was not checked.
 
-Setup, clock slew, the patches, the DRC and the antennas came out better; hold and the capture
+The own antenna check (``make antenna-strict``, the kit's deck with diodes counted by
+layer) fails on run 12's GDS with 96 markers (run 11: 150)::
+
+    antenna_strict: Ant.b_Metal2 10 markers
+    antenna_strict: Ant.b_Metal3 14 markers
+    antenna_strict: Ant.b_Metal4 18 markers
+    antenna_strict: Ant.b_Metal5 18 markers
+    antenna_strict: Ant.b_TopMetal1 18 markers
+    antenna_strict: Ant.b_TopMetal2 18 markers
+    antenna_strict: FAIL 96 markers
+
+Read from its report, the markers come in pairs at 9 places, each marked again on every
+layer above the first, so they stand for about 9 gates: 5 on Metal2 at x = 327 to 487 um,
+beside the west memory column, and 4 from Metal3 up elsewhere. They were not traced to
+nets. The own scan shift, four-state and target checks pass on run 12's database.
+
+Setup, clock slew, the patches, the DRC and the antennas seen by sign-off came out better; hold and the capture
 clock's port registers worse, because the rerouted clock nets of clk_cap and of the
 regressor's registers are longer than the tree built them.
 

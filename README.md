@@ -40,8 +40,8 @@ and the decks; the whole run with its record (runs/signoff.csv) is run 11's.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit ed539f0; run 11's whole sign-off passes the limits |
 | Crossings, structure, equivalence | pass | pass on the final database | runs 11 and 12 |
 | Gate-level bench | pass | 22 of 22 on the final netlist | run 11 |
-| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets) | `make own-checks` on run 11's final database |
-| Antennas by layer, kit deck with diodes counted (own check) | clean | see Status | scripts/antenna_strict.py on run 11's GDS |
+| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets) | `make own-checks` on runs 11 and 12 |
+| Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 96 markers at about 9 gates, 5 beside the west memory column (run 11: 150) | `make antenna-strict`, run 12 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
 | Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11 and 12 (101.4 mW in run 11); LVS 11 of 11 on both (SRAMs as black boxes) | runs 11, 12 |
 
@@ -80,8 +80,9 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - DRC density: the sign-off command's deck notes that density was not checked. Run 12 is
   otherwise clean in the deck (run 11's markers came from patches dropped by extraction,
   fixed in commit 93414e2).
-- Antennas: none in run 12 after three rounds (run 11: 5 nets). The own antenna check
-  (kit deck with diodes counted by layer) is reported in runs/r11_full_flow.rst.
+- Antennas: none for sign-off in run 12 after three rounds (run 11: 5 nets), but the own
+  antenna check (the kit's deck with diodes counted by layer) finds about 9 gates, 5 of
+  them beside the west memory column, whose abstract carries no antenna values.
 - The kit-update ECO: run 13 routed it in full, but its repair round stopped (its
   script was edited while it ran), and without repair it loses 0.59 ns against run 11,
   more than the 0.4 ns reserve. Its sign-off configuration names the frozen synthesized
