@@ -16,9 +16,10 @@ The block is not signed off. The RTL is frozen at commit 758c321. Run 11 took th
 RTL through the flow of commit 820d4bb to routing and the repair stage of commit edd8764
 to its final database, GDS and hand-off views, and the whole sign-off command ran on it
 (runs/signoff.csv, commit 9a78721). The flow of this checkout moves the post-route repair
-into the routing session; run 12 took it from run 11's clock-tree database to its final
-database and views (runs/r12_route_session_repair.rst), which `build/flow` holds and
-signoff/pending describes. Run 12 was signed off in the timing, layout and logic groups
+into the routing session; run 12 took it (route stage of commit 61e5be2, the flow of this
+checkout) from run 11's clock-tree database to its final database and views
+(runs/r12_route_session_repair.rst), whose figures signoff/pending lists (commits 71e24e7
+to 196a51e). Run 12 was signed off in the timing, layout and logic groups
 and the decks; the whole run with its record (runs/signoff.csv) is run 11's.
 
 | Target | Specification | Measured | Source |
@@ -82,7 +83,7 @@ Open (signoff/pending lists each sign-off miss with its figure):
   fixed in commit 93414e2).
 - Antennas: none for sign-off in run 12 after three rounds (run 11: 5 nets), but the own
   antenna check (the kit's deck with diodes counted by layer) finds about 9 gates, 5 of
-  them beside the west memory column, whose abstract carries no antenna values.
+  them beside the west memory column; they were not traced to nets.
 - The kit-update ECO: run 13 routed it in full, but its repair round stopped (its
   script was edited while it ran), and without repair it loses 0.59 ns against run 11,
   more than the 0.4 ns reserve. Its sign-off configuration names the frozen synthesized
