@@ -198,7 +198,12 @@ $(KIT_UPDATE)/replacements.tcl: $(KIT_UPDATE)/sums/replacements.tcl.sum
 kit-update-test:
 	PYTHON=$(PYTHON_EXE) eco/test_kit_update.sh build/kit_update_test
 
-eco: $(FLOW)/final.odb $(KIT_UPDATE)/replacements.tcl
+# The synthesized netlist with the same replacements, for the ECO's sign-off (size, equiv)
+$(ECO)/synth.v: $(FLOW)/synth.v $(KIT_UPDATE)/replacements.tcl eco/map_netlist.py
+	mkdir -p $(ECO)
+	$(PYTHON_EXE) eco/map_netlist.py $(KIT_UPDATE)/replacements.tcl $(FLOW)/synth.v $@
+
+eco: $(FLOW)/final.odb $(KIT_UPDATE)/replacements.tcl $(ECO)/synth.v
 	PDK_ROOT=$(abspath $(KIT_UPDATE))/pdk INSTALLED_PDK_ROOT=$(PDK_ROOT) $(MAKE) --no-print-directory finish FLOW=$(ECO) ECO_INPUT=$(FLOW)/final.odb
 
 eco-views: eco

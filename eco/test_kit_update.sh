@@ -81,6 +81,34 @@ expect wrong_tree fail "$lib does not lead to" --kit "$kit" --out "$work/wrong_t
 # Check a good update again
 expect recheck pass "kit_update: PASS" --kit "$kit" --out "$work/good" --check
 
+# The same replacements in a synthesized netlist (eco/map_netlist.py)
+map_case=tests/cases/eco_map/netlist.v
+expect_map() {
+  local name=$1 outcome=$2 message=$3 replacements=$4 netlist=$5
+  local log=$work/$name.log
+  if "$python" eco/map_netlist.py "$replacements" "$netlist" "$work/$name.v" >"$log" 2>&1; then
+    result=pass
+  else
+    result=fail
+  fi
+  if [[ $result == "$outcome" ]] && grep -q -- "$message" "$log"; then
+    echo "test_kit_update: $name: $result as expected ($(tail -n 1 "$log"))"
+  else
+    echo "test_kit_update: $name: WRONG, got $result, expected $outcome with '$message'"
+    tail -n 5 "$log"
+    failures=$((failures + 1))
+  fi
+}
+expect_map map_good pass "map_netlist: 1 stage wires" "$work/good/replacements.tcl" "$map_case"
+if grep -qE 'sg13g2_(a21oi_1|a22oi_1|o21ai_1) ' "$work/map_good.v" || ! grep -q "sg13g2_nand2_1 \\\\u_x.g\\[1\\]_eco1" "$work/map_good.v"; then
+  echo "test_kit_update: map_good: WRONG, the output still holds a banned cell or lacks the second o21ai stage"
+  failures=$((failures + 1))
+fi
+sed 's/\.B1(c),/.B1(c),\n    .C1(d),/' "$map_case" >"$work/map_extra_pin.v"
+expect_map map_extra_pin fail "not in the replacement" "$work/good/replacements.tcl" "$work/map_extra_pin.v"
+grep -v 'replacement(sg13g2_a22oi_1)' "$work/good/replacements.tcl" >"$work/map_missing.tcl"
+expect_map map_missing fail "gives no replacement for \['sg13g2_a22oi_1'\]" "$work/map_missing.tcl" "$map_case"
+
 if ((failures)); then
   echo "test_kit_update: FAIL, $failures cases"
   exit 1

@@ -2,7 +2,8 @@
 include = ["signoff/fpe.limits.toml", "signoff/fpe_design.toml"]
 
 [files]
-synth = "build/flow/synth.v"
+# The frozen synthesized netlist with the kit update's replacements (eco/map_netlist.py)
+synth = "build/eco/synth.v"
 odb = "build/eco/final.odb"
 gds = "build/eco/views/fpe.gds"
 
