@@ -62,6 +62,94 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 
+# Give each clock gate that drives far a strong buffer beside it. Each unit's gate drives
+# its gated tree's root buffer and a balancing buffer, up to 430 um apart. On run 12's
+# first extraction the weak gate of u_regressor took 1.15 ns at the slow corner with a
+# 1.37 ns edge on 0.218 pF of routed wire, and put that unit's registers 1.4 ns behind
+# those of g_cell[1].u_rot (runs/r14_clock_gates_and_margins.rst).
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [$inst getLocation] gate_x gate_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+  }
+  if {$reach <= $clock_gate_reach} continue
+  set name [string map {. _ \\ {} [ _ ] {}} [$inst getName]]_gclk
+  insert_buffer -buffer_cell $cts_root_buffer -net [get_nets -of_objects [sta::find_pin [$inst getName]/GCLK]] \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  puts "cts: [$inst getName] drove [format %.0f $reach] um, buffered"
+  incr gate_buffers
+}
+puts "cts: $gate_buffers clock gates buffered"
+
+# Split register clock nets that run far. Some leaf nets in the west channels reached
+# registers along 500 to 750 um of a channel, and run 11 had 844 ps of clock slew at the
+# typical corner there; run 12 split them after routing, and the split nets came back from
+# rerouting at two to three times their length. Here, before routing, the registers of
+# each clock net whose sinks span more than the split reach are grouped along the longer
+# side into spans of at most the split span, and each group gets a buffer of its own, so
+# that every register of the net keeps the same number of stages.
+proc split_long_clock_nets {} {
+  global clock_split_reach clock_split_span clock_split_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    # The memories' clock pins are off their nets here
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict lappend nets [$net getName] $pin
+    }
+  }
+  set split 0
+  set added 0
+  dict for {net pins} $nets {
+    set placed {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      lappend placed [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin]
+    }
+    set xs [lmap p $placed {lindex $p 0}]
+    set ys [lmap p $placed {lindex $p 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $clock_split_reach} continue
+    set axis [expr {$width > $height ? 0 : 1}]
+    set groups {}
+    set group {}
+    set start 0.0
+    foreach p [lsort -real -index $axis $placed] {
+      if {[llength $group] && [lindex $p $axis] - $start > $clock_split_span} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set start [lindex $p $axis]
+      }
+      lappend group $p
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+      insert_buffer -buffer_cell $clock_split_buffer -net [get_nets $net] -load_pins [lmap p $group {lindex $p 2}] \
+        -location [list $x $y] -buffer_name clock_split_cts_$added -net_name clock_split_net_cts_$added
+      incr added
+    }
+    incr split
+  }
+  puts "cts: $split clock nets whose registers span over [format %.0f $clock_split_reach] um, $added buffers"
+}
+split_long_clock_nets
+estimate_parasitics -placement
+report_worst_slack -max
+
 # Delay the clk_axi tree to the insertion delay of the clk_core tree. The chip aligns the two
 # clocks at the pins and paths between them are timed as synchronous, so a shorter clk_axi
 # tree would cost its own insertion difference in hold on every crossing. One buffer is

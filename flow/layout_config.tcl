@@ -13,6 +13,16 @@ set memory_clock_buffer sg13g2_buf_8
 set memory_clock_lead 0.5
 set memory_lead_tolerance 0.15
 set memory_tap_guess 0.25
+# A clock gate whose loads lie further than this (um) gets a buffer beside it
+set clock_gate_reach 50.0
+# Register clock nets whose sinks span more than the reach (um) are split into groups of at
+# most the span, each with a buffer of its own (flow/cts.tcl); after routing, slow register
+# clock pins are grouped by the same span (flow/route_repair.tcl). On run 12's tree, 152
+# clock nets spanned over 120 um (347 buffers), 60 over 250 um (162 buffers); run 11's
+# clock slew misses lay on nets of 500 to 750 um.
+set clock_split_reach 250.0
+set clock_split_span 120.0
+set clock_split_buffer sg13g2_buf_8
 set setup_margin 0.05
 set hold_margin 0.1
 

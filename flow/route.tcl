@@ -47,18 +47,30 @@ save_image -width 900 -display_option {"Heat Maps/Routing Congestion" true} -dis
   $reports/global_route_congestion.png
 write_db $out_dir/global_route.odb
 
-# Repair setup on the routed estimate, and route the changed nets again. Rerouting the
-# repaired nets costs some of the gain, so a second round follows when setup still misses.
-# Hold is left to the stage after detailed routing. At global routing the hold repair spent
-# 45 minutes on 160 endpoints and stalled on one of them.
-for {set round 0} {$round < 2} {incr round} {
+# Repair on the global-route estimate, with the margins of flow/route_config.tcl, and
+# route the changed nets again; a further round follows while setup or hold misses its
+# margin. The first round also delays early port register clocks and splits slow register
+# clock nets (procedures of flow/route_repair.tcl). Nets routed again here come back with
+# their detours, which the next round's estimate sees; after detailed routing they would
+# not be seen until the next extraction.
+source flow/route_repair.tcl
+set ::repair_tag global
+for {set round 0} {$round < $global_repair_rounds} {incr round} {
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts "route: repair round $round, worst setup [format %.3f $setup_slack] ns, worst hold [format %.3f $hold_slack] ns"
-  if {$setup_slack >= 0} break
+  if {$round > 0 && $setup_slack >= $global_setup_margin / 2 && $hold_slack >= $global_hold_margin / 2} break
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  if {$round == 0} {
+    # The buffers below are placed by the detailed placer, which must have been run in this
+    # session first (insert_buffer stopped with signal 8 in Opendp::pointOffMacro without)
+    detailed_placement
+    delay_early_port_registers $port_skew_target
+    split_slow_clock_nets $global_clock_split_slew
+  }
+  repair_design -slew_margin $global_slew_margin -cap_margin $global_cap_margin
+  repair_timing -setup -setup_margin $global_setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $global_hold_margin -max_iterations $route_hold_iterations -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   global_connect

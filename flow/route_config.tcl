@@ -8,6 +8,21 @@ set clock_layers {Metal2 Metal5}
 set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 
+# Repair at global routing (flow/route.tcl). Run 12's first extraction after detailed
+# routing read setup 0.94 ns and hold 0.12 ns worse than its repaired global routes: a
+# buf_1 had 0.43 pF of routed wire on the worst path. The nets that a repair after
+# detailed routing changes come back from rerouting two to three times longer, so margins
+# are taken here instead: setup, slew and capacitance to a margin, hold repaired as well,
+# port register clocks within the port skew target, and register clock pins over the
+# global split slew given buffers (on the global-route estimate, with margin below the
+# limit that the repair after routing applies).
+set global_repair_rounds 3
+set global_setup_margin 0.3
+set global_slew_margin 20
+set global_cap_margin 20
+set global_hold_margin 0.1
+set global_clock_split_slew 0.13
+
 # Repair after detailed routing, in the routing session (flow/route_repair.tcl). Setup is
 # repaired to a small margin, since the nets that are routed again come out longer than
 # their global routes. A second round runs while setup or hold still misses.
@@ -15,16 +30,16 @@ set route_repair_setup_margin 0.1
 set route_repair_rounds 2
 set route_antenna_rounds 3
 # Register clock pins over this slew at the slow corner get a buffer of their own, in groups
-# along the net of at most the span (um). The specification's clock slew limit is 0.15 ns at
-# the typical corner.
+# along the net of at most the span (clock_split_span in flow/layout_config.tcl). The
+# specification's clock slew limit is 0.15 ns at the typical corner.
 set clock_split_slew 0.16
-set clock_split_span 120.0
-set clock_split_buffer sg13g2_buf_8
 set route_hold_margin 0.05
 set route_hold_iterations 60
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set hold_mend_setup_floor 1.0
 set port_skew_buffer sg13g2_buf_2
 set port_skew_target 0.3
+# After detailed routing only registers nearly outside sign-off's window of 0.5 ns move
+set route_port_skew_target 0.45
 set port_skew_stages 6
 set antenna_margin 10

@@ -46,8 +46,8 @@ proc read_extracted {name} {
 # Delay the clock of port registers that come early. Registers of clk_cap sit in both west
 # channels, and the routed branch around the middle memories made the ones beside the pins
 # up to 0.6 ns earlier than the mean, outside the window that port budgets assume.
-proc delay_early_port_registers {} {
-  global port_skew_buffer port_skew_target port_skew_stages
+proc delay_early_port_registers {port_skew_target} {
+  global port_skew_buffer port_skew_stages
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set names [port_register_pins]
@@ -85,13 +85,64 @@ proc delay_early_port_registers {} {
   puts "repair: $added port skew buffers"
 }
 
+# Take the clock pins of late port registers one buffer up their tree. The register is
+# reconnected to the net that feeds its clock net's driving buffer, which removes that
+# buffer's delay from its clock path. Run 14's global routes put port registers of clk_core
+# and clk_cap up to 0.58 ns after their clock's mean at the slow corner, outside sign-off's
+# window of 0.5 ns; delay_early_port_registers moves only early ones. Tried on run 12's
+# first extraction in a scratch session: 0.566 ns to 0.421 ns, three clock pins moved.
+proc advance_late_port_registers {target} {
+  global cts_buffers cts_root_buffer clock_split_buffer port_skew_buffer
+  set skippable [concat $cts_buffers [list $cts_root_buffer $clock_split_buffer $port_skew_buffer]]
+  set names [port_register_pins]
+  set moved 0
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set late {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      foreach corner {slow fast} {
+        set mean [mean_clock_arrival $clock $corner]
+        dict for {pin corners} $pins {
+          set name [get_full_name $pin]
+          if {![dict exists $names $name] || ![dict exists $corners $corner]} continue
+          set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
+          if {$offset > $target} {
+            dict set late $name $pin
+          }
+        }
+      }
+    }
+    set count 0
+    dict for {name pin} $late {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $skippable} continue
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {$parent eq "NULL"} continue
+      $iterm disconnect
+      $iterm connect $parent
+      puts "repair: $name from [$net getName] to [$parent getName]"
+      incr count
+    }
+    puts "repair: late port registers, round $stage, $count clock pins taken one buffer up"
+    incr moved $count
+    if {$count == 0} break
+  }
+  return $moved
+}
+
 # Split clock nets whose register pins see a slow edge. Some leaf nets of the trees in the
 # west channels reach registers over 500 um or more of the channel's height, and run 11 had
 # 844 ps of clock slew at the typical corner there (the specification's limit is 150 ps).
 # The pins over the limit at the slow corner are grouped along the net's longer side into
 # spans of at most clock_split_span, and each group gets its own buffer at its centre.
-proc split_slow_clock_nets {} {
-  global clock_split_slew clock_split_span clock_split_buffer
+proc split_slow_clock_nets {clock_split_slew} {
+  global clock_split_span clock_split_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set over {}
@@ -205,8 +256,9 @@ proc repair_routed_round {tag} {
   set block [ord::get_db_block]
   set before [instance_states]
   global_route -start_incremental
-  delay_early_port_registers
-  split_slow_clock_nets
+  delay_early_port_registers $::route_port_skew_target
+  advance_late_port_registers $::route_port_skew_target
+  split_slow_clock_nets $::clock_split_slew
   repair_design
   repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_iterations -verbose
