@@ -93,6 +93,61 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -critical_nets_percentage 0 -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+
+# Time the design from here on. The repairs may not use the banned cells, whose Liberty this
+# session holds; the other cells' Liberty is the same in both kits.
+set ::clock_tree_built 1
+set scan_free 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
+source flow/clock_report.tcl
+set_dont_use [concat $dont_use_cells $banned_cells]
+
+# The update gives Metal2 to Metal5 10% more capacitance (CAP_SCALE in eco/kit_update.py);
+# the global-route estimates take the same
+set eco_cap_scale 1.10
+foreach {corner scale} $rc_scale {
+  foreach {layer ohm_per_um ff_per_um} $wire_fit {
+    set_layer_rc -corner $corner -layer $layer \
+      -resistance [expr {$ohm_per_um * 1e-3}] -capacitance [expr {$ff_per_um * 1e-3 * $scale * $eco_cap_scale}]
+  }
+}
+estimate_parasitics -global_routing
+report_clock_figures eco_global
+
+# Bring port register clocks into sign-off's window and repair on the global-route
+# estimate, as flow/route.tcl does, so that little is left to repair after detailed
+# routing, where changed nets come back from rerouting with detours
+source flow/route_repair.tcl
+set ::repair_tag eco_global
+global_route -start_incremental
+detailed_placement
+delay_early_port_registers $port_skew_target
+split_slow_clock_nets $global_clock_split_slew
+advance_late_port_registers $port_skew_target
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks.rpt
+global_connect
+estimate_parasitics -global_routing
+for {set round 0} {$round < $global_repair_rounds} {incr round} {
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "eco: global repair round $round, worst setup [format %.3f $setup_slack] ns, worst hold [format %.3f $hold_slack] ns"
+  if {$setup_slack >= $global_setup_margin / 2 && $hold_slack >= $global_hold_margin / 2} break
+  global_route -start_incremental
+  repair_design -slew_margin $global_slew_margin -cap_margin $global_cap_margin
+  repair_timing -setup -setup_margin $global_setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $global_hold_margin -max_iterations $route_hold_iterations -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+}
+report_clock_figures eco_global_repaired
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "eco: worst setup [format %.3f $setup_slack] ns before detailed routing"
+
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
@@ -102,16 +157,8 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $out_dir/route_detailed.odb
 
 # Repair timing on the extraction with the updated rules, in this session (flow/route_repair.tcl),
-# and the antennas. The repair may not use the banned cells, whose Liberty this session holds.
-set ::clock_tree_built 1
-set scan_free 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-source flow/parasitics.tcl
-source flow/clock_report.tcl
-set_dont_use [concat $dont_use_cells $banned_cells]
+# and the antennas
 set ::routing_session 1
-source flow/route_repair.tcl
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack eco_extracted_$round] setup_slack hold_slack
   if {$round > 0 && $setup_slack >= 0 && $hold_slack >= 0} break

@@ -5,7 +5,7 @@ source flow/layout_config.tcl
 source flow/route_config.tcl
 set_thread_count $threads
 source flow/libraries.tcl
-read_db $out_dir/cts.odb
+read_db $out_dir/global_route.odb
 set ::clock_tree_built 1
 set scan_free 1
 read_sdc $sdc_func
@@ -37,37 +37,43 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally. Timing-driven rerouting of critical nets is left off, because with it the
-# overflow did not clear in 50 iterations, and setup has margin after the tree.
+# Route the repaired design globally again. The router's global routes are needed in the
+# session that routes in detail, for the repair after it (flow/route_repair.tcl), and a
+# database keeps none. Timing-driven rerouting of critical nets is left off, because with
+# it the overflow did not clear in 50 iterations.
 global_route -critical_nets_percentage 0 -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_figures route_global
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 900 -display_option {"Heat Maps/Routing Congestion" true} -display_option {"Nets/*" false} \
-  $reports/global_route_congestion.png
-write_db $out_dir/global_route.odb
+  $reports/route_congestion.png
 
-# Repair on the global-route estimate, with the margins of flow/route_config.tcl, and
-# route the changed nets again; a further round follows while setup or hold misses its
-# margin. The first round also delays early port register clocks and splits slow register
-# clock nets (procedures of flow/route_repair.tcl). Nets routed again here come back with
-# their detours, which the next round's estimate sees; after detailed routing they would
-# not be seen until the next extraction.
+# Bring port register clocks into sign-off's window and split slow register clock nets on
+# this estimate. The clock pins that advance_late_port_registers reconnects leave the
+# estimator inconsistent until every net is estimated again, so it comes last (EST-0104
+# at the next repair in run 14). Run 14's first extraction was met but for port registers of clk_core and
+# clk_cap 0.57 and 0.60 ns after their clock's mean; moving them after detailed routing put
+# up to 30 register clock pins on one net (runs/r14_clock_gates_and_margins.rst).
 source flow/route_repair.tcl
-set ::repair_tag global
+set ::repair_tag route_global
+global_route -start_incremental
+detailed_placement
+delay_early_port_registers $port_skew_target
+split_slow_clock_nets $global_clock_split_slew
+advance_late_port_registers $port_skew_target
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_clocks.rpt
+global_connect
+estimate_parasitics -global_routing
+report_clock_figures route_global_clocks
+
+# Repair again where this routing misses the margins of the global-route stage
 for {set round 0} {$round < $global_repair_rounds} {incr round} {
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts "route: repair round $round, worst setup [format %.3f $setup_slack] ns, worst hold [format %.3f $hold_slack] ns"
-  if {$round > 0 && $setup_slack >= $global_setup_margin / 2 && $hold_slack >= $global_hold_margin / 2} break
+  if {$setup_slack >= $global_setup_margin / 2 && $hold_slack >= $global_hold_margin / 2} break
   global_route -start_incremental
-  if {$round == 0} {
-    # The buffers below are placed by the detailed placer, which must have been run in this
-    # session first (insert_buffer stopped with signal 8 in Opendp::pointOffMacro without)
-    detailed_placement
-    delay_early_port_registers $port_skew_target
-    split_slow_clock_nets $global_clock_split_slew
-  }
   repair_design -slew_margin $global_slew_margin -cap_margin $global_cap_margin
   repair_timing -setup -setup_margin $global_setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $global_hold_margin -max_iterations $route_hold_iterations -verbose
@@ -77,7 +83,6 @@ for {set round 0} {$round < $global_repair_rounds} {incr round} {
   estimate_parasitics -global_routing
 }
 report_clock_figures route_global_repaired
-write_db $out_dir/global_route_repaired.odb
 
 # Stop before detailed routing when setup misses by more than 10% of the core period.
 # Global routing reads wires longer than they come out, and the repair after detailed
@@ -106,7 +111,10 @@ set ::routing_session 1
 source flow/route_repair.tcl
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack route_extracted_$round] setup_slack hold_slack
-  if {$round > 0 && $setup_slack >= 0 && $hold_slack >= 0} break
+  set outside [port_registers_outside $route_port_skew_target]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts "route: route_extracted_$round, $outside port register clocks beyond [format %.2f $route_port_skew_target] ns, $electrical slew, capacitance and fanout violations"
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $outside == 0 && $electrical == 0} break
   repair_routed_round route_extracted_$round
 }
 repair_routed_antennas $route_antenna_rounds

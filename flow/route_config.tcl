@@ -42,4 +42,6 @@ set port_skew_target 0.3
 # After detailed routing only registers nearly outside sign-off's window of 0.5 ns move
 set route_port_skew_target 0.45
 set port_skew_stages 6
+# The kit's Liberty allows each net 8 loads, clock nets too
+set clock_fanout_limit 8
 set antenna_margin 10

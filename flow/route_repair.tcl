@@ -29,6 +29,14 @@ proc read_extracted {name} {
   # antenna diode in its gate's routing cell do not reach every pin (RSZ-0074 on run 11's
   # database). The extraction read below replaces the estimate on every net, and the
   # repairs estimate only the nets they change.
+  annotate_extracted $name
+}
+
+# Estimate every net, then read the scaled extraction over the estimates. Run after a
+# change of connectivity too: reconnected nets leave the estimator inconsistent, and the
+# next repair stopped with EST-0104 in run 14.
+proc annotate_extracted {name} {
+  global out_dir rc_scale
   if {[info exists ::routing_session]} {
     estimate_parasitics -placement
   }
@@ -85,18 +93,40 @@ proc delay_early_port_registers {port_skew_target} {
   puts "repair: $added port skew buffers"
 }
 
-# Take the clock pins of late port registers one buffer up their tree. The register is
-# reconnected to the net that feeds its clock net's driving buffer, which removes that
-# buffer's delay from its clock path. Run 14's global routes put port registers of clk_core
-# and clk_cap up to 0.58 ns after their clock's mean at the slow corner, outside sign-off's
-# window of 0.5 ns; delay_early_port_registers moves only early ones. Tried on run 12's
-# first extraction in a scratch session: 0.566 ns to 0.421 ns, three clock pins moved.
+# Take late port registers one buffer up their tree. A late register is reconnected to the
+# net that feeds its clock net's driving buffer, or, where that net is full, the driving
+# buffer itself is reconnected one level up, which takes its other registers along. Neither
+# move may give a clock net more loads than the kit's fanout limit. Run 14's first
+# extraction put port registers of clk_core and clk_cap up to 0.60 ns after their clock's
+# mean at the slow corner, outside sign-off's window of 0.5 ns, and the same move without
+# the limit then put 30 register clock pins on one net.
+proc clock_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc clock_net_driver {net skippable} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] getName] in $skippable} {
+        return $cell
+      }
+      return ""
+    }
+  }
+  return ""
+}
 proc advance_late_port_registers {target} {
-  global cts_buffers cts_root_buffer clock_split_buffer port_skew_buffer
+  global cts_buffers cts_root_buffer clock_split_buffer port_skew_buffer clock_fanout_limit
   set skippable [concat $cts_buffers [list $cts_root_buffer $clock_split_buffer $port_skew_buffer]]
   set names [port_register_pins]
   set moved 0
-  for {set stage 0} {$stage < 2} {incr stage} {
+  for {set stage 0} {$stage < 3} {incr stage} {
     set late {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
       foreach corner {slow fast} {
@@ -104,36 +134,74 @@ proc advance_late_port_registers {target} {
         dict for {pin corners} $pins {
           set name [get_full_name $pin]
           if {![dict exists $names $name] || ![dict exists $corners $corner]} continue
-          set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
-          if {$offset > $target} {
+          if {[sta::time_sta_ui [dict get $corners $corner]] - $mean > $target} {
             dict set late $name $pin
           }
         }
       }
     }
     set count 0
+    set blocked 0
+    set touched {}
     dict for {name pin} $late {
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        }
+      if {[dict exists $touched [$net getName]]} continue
+      set buffer [clock_net_driver $net $skippable]
+      if {$buffer eq ""} {
+        incr blocked
+        continue
       }
-      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $skippable} continue
-      set parent [[[$driver getInst] findITerm A] getNet]
-      if {$parent eq "NULL"} continue
-      $iterm disconnect
-      $iterm connect $parent
-      puts "repair: $name from [$net getName] to [$parent getName]"
+      set parent [[$buffer findITerm A] getNet]
+      if {[clock_net_loads $parent] < $clock_fanout_limit} {
+        $iterm disconnect
+        $iterm connect $parent
+        dict set touched [$parent getName] 1
+        puts "repair: $name from [$net getName] to [$parent getName]"
+        incr count
+        continue
+      }
+      set upper [clock_net_driver $parent $skippable]
+      if {$upper eq ""} {
+        incr blocked
+        continue
+      }
+      set grandparent [[$upper findITerm A] getNet]
+      if {[clock_net_loads $grandparent] >= $clock_fanout_limit} {
+        incr blocked
+        continue
+      }
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $grandparent
+      dict set touched [$net getName] 1
+      dict set touched [$grandparent getName] 1
+      puts "repair: [$buffer getName] for $name from [$parent getName] to [$grandparent getName]"
       incr count
     }
-    puts "repair: late port registers, round $stage, $count clock pins taken one buffer up"
+    puts "repair: late port registers, round $stage, $count moves, $blocked left at the fanout limit"
     incr moved $count
     if {$count == 0} break
   }
   return $moved
+}
+
+# Count the port registers outside the target of their clock's mean, either way
+proc port_registers_outside {target} {
+  set names [port_register_pins]
+  set outside 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner {slow fast} {
+      set mean [mean_clock_arrival $clock $corner]
+      dict for {pin corners} $pins {
+        if {![dict exists $names [get_full_name $pin]] || ![dict exists $corners $corner]} continue
+        if {abs([sta::time_sta_ui [dict get $corners $corner]] - $mean) > $target} {
+          incr outside
+        }
+      }
+    }
+  }
+  return $outside
 }
 
 # Split clock nets whose register pins see a slow edge. Some leaf nets of the trees in the
@@ -256,8 +324,10 @@ proc repair_routed_round {tag} {
   set block [ord::get_db_block]
   set before [instance_states]
   global_route -start_incremental
+  if {[advance_late_port_registers $::route_port_skew_target]} {
+    annotate_extracted $tag
+  }
   delay_early_port_registers $::route_port_skew_target
-  advance_late_port_registers $::route_port_skew_target
   split_slow_clock_nets $::clock_split_slew
   repair_design
   repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 -verbose
