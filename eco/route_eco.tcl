@@ -123,9 +123,9 @@ source flow/route_repair.tcl
 set ::repair_tag eco_global
 global_route -start_incremental
 detailed_placement
-delay_early_port_registers $port_skew_target
+delay_early_port_registers $route_port_skew_target
 split_slow_clock_nets $global_clock_split_slew
-advance_late_port_registers $port_skew_target
+advance_late_port_registers $route_port_skew_target
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks.rpt
 global_connect

@@ -49,7 +49,9 @@ save_image -width 900 -display_option {"Heat Maps/Routing Congestion" true} -dis
   $reports/route_congestion.png
 
 # Bring port register clocks into sign-off's window and split slow register clock nets on
-# this estimate. The clock pins that advance_late_port_registers reconnects leave the
+# this estimate. Only registers beyond 0.45 ns move: with the global-route stage's 0.3 ns,
+# 16 clk_cap port registers moved up their tree, and the nets that took them put the rest
+# 1.03 ns after the mean. The clock pins that advance_late_port_registers reconnects leave the
 # estimator inconsistent until every net is estimated again, so it comes last (EST-0104
 # at the next repair in run 14). Run 14's first extraction was met but for port registers of clk_core and
 # clk_cap 0.57 and 0.60 ns after their clock's mean; moving them after detailed routing put
@@ -58,9 +60,9 @@ source flow/route_repair.tcl
 set ::repair_tag route_global
 global_route -start_incremental
 detailed_placement
-delay_early_port_registers $port_skew_target
+delay_early_port_registers $route_port_skew_target
 split_slow_clock_nets $global_clock_split_slew
-advance_late_port_registers $port_skew_target
+advance_late_port_registers $route_port_skew_target
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_clocks.rpt
 global_connect
