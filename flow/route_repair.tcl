@@ -93,13 +93,15 @@ proc delay_early_port_registers {port_skew_target} {
   puts "repair: $added port skew buffers"
 }
 
-# Take late port registers one buffer up their tree. A late register is reconnected to the
-# net that feeds its clock net's driving buffer, or, where that net is full, the driving
-# buffer itself is reconnected one level up, which takes its other registers along. Neither
-# move may give a clock net more loads than the kit's fanout limit. Run 14's first
-# extraction put port registers of clk_core and clk_cap up to 0.60 ns after their clock's
-# mean at the slow corner, outside sign-off's window of 0.5 ns, and the same move without
-# the limit then put 30 register clock pins on one net.
+# Take late port registers one buffer up their tree. The buffer that drives a late
+# register's clock net is reconnected one level up, which takes the net's other registers
+# along and adds one load to the net above; where that net is full, the register alone
+# moves to the net that feeds its buffer. Neither move may give a clock net more loads than
+# the kit's fanout limit. Run 14's first extraction put port registers of clk_core and
+# clk_cap up to 0.60 ns after their clock's mean at the slow corner, outside sign-off's
+# window of 0.5 ns. Moving the registers first put 30 register clock pins on one net
+# without the limit, and with it loaded the nets above so that the other clk_cap port
+# registers came later still.
 proc clock_net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -153,6 +155,20 @@ proc advance_late_port_registers {target} {
         continue
       }
       set parent [[$buffer findITerm A] getNet]
+      set upper [clock_net_driver $parent $skippable]
+      if {$upper ne ""} {
+        set grandparent [[$upper findITerm A] getNet]
+        if {[clock_net_loads $grandparent] < $clock_fanout_limit} {
+          set input [$buffer findITerm A]
+          $input disconnect
+          $input connect $grandparent
+          dict set touched [$net getName] 1
+          dict set touched [$grandparent getName] 1
+          puts "repair: [$buffer getName] for $name from [$parent getName] to [$grandparent getName]"
+          incr count
+          continue
+        }
+      }
       if {[clock_net_loads $parent] < $clock_fanout_limit} {
         $iterm disconnect
         $iterm connect $parent
@@ -161,23 +177,7 @@ proc advance_late_port_registers {target} {
         incr count
         continue
       }
-      set upper [clock_net_driver $parent $skippable]
-      if {$upper eq ""} {
-        incr blocked
-        continue
-      }
-      set grandparent [[$upper findITerm A] getNet]
-      if {[clock_net_loads $grandparent] >= $clock_fanout_limit} {
-        incr blocked
-        continue
-      }
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $grandparent
-      dict set touched [$net getName] 1
-      dict set touched [$grandparent getName] 1
-      puts "repair: [$buffer getName] for $name from [$parent getName] to [$grandparent getName]"
-      incr count
+      incr blocked
     }
     puts "repair: late port registers, round $stage, $count moves, $blocked left at the fanout limit"
     incr moved $count
