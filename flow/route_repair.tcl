@@ -324,9 +324,6 @@ proc repair_routed_round {tag} {
   set block [ord::get_db_block]
   set before [instance_states]
   global_route -start_incremental
-  if {[advance_late_port_registers $::route_port_skew_target]} {
-    annotate_extracted $tag
-  }
   delay_early_port_registers $::route_port_skew_target
   split_slow_clock_nets $::clock_split_slew
   repair_design
