@@ -18,7 +18,7 @@ LAYOUT_CONFIG := $(CONFIG) flow/layout_config.tcl
 RTL := $(wildcard rtl/*.sv)
 
 .PHONY: synth floorplan scan pdn global_place stitch place report check-floorplan test-check-floorplan ci-place clean-flow \
-  cts global_route route_clocks route repair finish gds views final-report signoff
+  cts global_route route repair finish gds views final-report signoff
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -29,7 +29,6 @@ stitch: $(FLOW)/stitch.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
-route_clocks: $(FLOW)/route_clocks.odb
 route: $(FLOW)/route.odb
 repair: $(FLOW)/repair.odb
 finish: $(FLOW)/final.odb
@@ -82,9 +81,7 @@ $(FLOW)/route.odb: $(SUMS)/route.odb.sum
 else
 $(SUMS)/global_route.odb.sum: flow/global_route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl \
   $(FLOW)/cts.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
-$(SUMS)/route_clocks.odb.sum: flow/route_clocks.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl \
-  $(FLOW)/global_route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
-$(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/route_clocks.odb \
+$(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/global_route.odb \
   constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 endif
 

@@ -5,7 +5,7 @@ source flow/layout_config.tcl
 source flow/route_config.tcl
 set_thread_count $threads
 source flow/libraries.tcl
-read_db $out_dir/route_clocks.odb
+read_db $out_dir/global_route.odb
 set ::clock_tree_built 1
 set scan_free 1
 read_sdc $sdc_func
@@ -37,9 +37,9 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route the design globally again. The router's global routes are needed in the session
-# that routes in detail, for the repair after it (flow/route_repair.tcl), and a database
-# keeps none. Timing-driven rerouting of critical nets is left off, because with
+# Route the repaired design globally again. The router's global routes are needed in the
+# session that routes in detail, for the repair after it (flow/route_repair.tcl), and a
+# database keeps none. Timing-driven rerouting of critical nets is left off, because with
 # it the overflow did not clear in 50 iterations.
 global_route -critical_nets_percentage 0 -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -66,6 +66,24 @@ for {set round 0} {$round < $global_repair_rounds} {incr round} {
   estimate_parasitics -global_routing
 }
 report_clock_figures route_global_repaired
+
+# Bring port register clocks into sign-off's window and split slow register clock nets on
+# this estimate, after the last repair. Run 14's first extraction was met but for port
+# registers of clk_core and clk_cap 0.57 and 0.60 ns after their clock's mean. Moves after
+# detailed routing put up to 30 register clock pins on one net; moves judged on one global
+# routing and routed after another did not hold, since the clk_cap trees came out 0.3 ns
+# apart; and a repair after the moves in the same session stopped with EST-0104. Only
+# registers beyond 0.45 ns move (runs/r14_clock_gates_and_margins.rst).
+global_route -start_incremental
+detailed_placement
+delay_early_port_registers $route_port_skew_target
+split_slow_clock_nets $global_clock_split_slew
+advance_late_port_registers $route_port_skew_target
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_clocks.rpt
+global_connect
+estimate_parasitics -global_routing
+report_clock_figures route_global_clocks
 
 # Stop before detailed routing when setup misses by more than 10% of the core period.
 # Global routing reads wires longer than they come out, and the repair after detailed
