@@ -161,6 +161,50 @@ fast corner. Each run that decided something has a record beside this table.
      - 82,734
      - 1,260,378
      - r13_eco_on_run11.rst
+   * - 14
+     - cf61fcd (tree and route stages), from run 12's placed database
+     - post-route round, stopped with EST-0104 after moving 43 port register clocks
+     - +0.012 (first extraction, before any post-route repair)
+     - 0.00
+     - -0.014 (fast)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+     - r14_clock_gates_and_margins.rst
+   * - 14a
+     - a7ea8ac, from run 14's global-route database
+     - route stage, stopped in its first repair round (clk_cap port registers 1.03 ns late)
+     - -0.324 (global route)
+     - -2.71
+     - -0.52 (global route)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+     - r14_clock_gates_and_margins.rst
+   * - 14b
+     - b880982, same start
+     - route stage, first repair round, EST-0104
+     - -0.324 (global route)
+     - -2.48
+     - -0.13 (global route)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+     - r14_clock_gates_and_margins.rst
+   * - 14c
+     - ab87a26, same start
+     - route stage, first repair round, stopped (clk_cap port registers 0.67 ns late)
+     - -0.656 (global route)
+     - -1.54
+     - -0.33 (global route)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+     - r14_clock_gates_and_margins.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 11's
 figures: its final database, signed off with the limits and design configuration of

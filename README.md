@@ -13,23 +13,23 @@ SRAMs, an AXI4-Lite register port and three clocks.
 
 Figures are from the runs named (runs/runs.rst) and from the commits that a row names.
 The block is not signed off. The RTL is frozen at commit 758c321. Run 11 took the frozen
-RTL through the flow of commit 820d4bb to routing and the repair stage of commit edd8764
-to its final database, GDS and hand-off views, and the whole sign-off command ran on it
-(runs/signoff.csv, commit 9a78721). The flow of this checkout moves the post-route repair
-into the routing session; run 12 took it (route stage of commit 61e5be2, the flow of this
-checkout) from run 11's clock-tree database to its final database and views
-(runs/r12_route_session_repair.rst), whose figures signoff/pending lists (commits 71e24e7
-to 196a51e). Run 12 was signed off in the timing, layout and logic groups
-and the decks; the whole run with its record (runs/signoff.csv) is run 11's.
+RTL to its final database, GDS and hand-off views, and the whole sign-off command ran on
+it (runs/signoff.csv, commit 9a78721). Run 12 (route stage of commit 61e5be2) was signed
+off in the timing, layout, logic and decks groups (runs/r12_route_session_repair.rst).
+Run 14 (runs/r14_clock_gates_and_margins.rst) takes the flow of this checkout from the
+placed database: buffered clock gates and split long clock nets at the tree stage, repair
+with margins at global routing, and port register clocks moved on the route stage's own
+global routes. Its figures below name the try and commit they come from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Row throughput | at most 76 cycles a row | 76 | bench, `signoff --only bench`, commit ed539f0 |
 | 512-row solve | under 40,000 cycles | 39,343 | same run; run 11's whole sign-off |
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl, run 11 |
-| clk_core setup after the clock tree (slow corner) | met, within about 5% before routing | -0.105 ns, hold met at both corners | run 11 |
-| clk_core setup at global routing, after repair | within about 5% | -0.001 ns, no overflow | runs 11 and 12 |
+| clk_core setup after the clock tree (slow corner) | met, within about 5% before routing | -0.096 ns, hold met at both corners | run 14, commit cf61fcd (run 11: -0.105 ns) |
+| clk_core setup at global routing, after repair | within about 5% | +0.204 ns, hold +0.075 ns, TNS 0, no overflow | run 14, global-route stage of commit cf61fcd (run 12: -0.001 ns, hold -0.340 ns) |
 | Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | -1.685 ns, 169 endpoints (run 11: -2.104 ns, 108) | run 12, `signoff --only timing,layout,logic` |
+| First extraction after detailed routing, before post-route repair | (no target) | setup +0.012 ns (TNS 0), hold -0.014 ns; port registers of clk_core and clk_cap 0.57 and 0.60 ns after the mean | run 14, commit cf61fcd (run 12: setup -0.942, hold -0.460 ns) |
 | Hold after routing, extracted | met at every corner | -0.832 ns fast on 10 endpoints, cap_credit output -0.050 ns (run 11: -0.168 ns, 33) | run 12 |
 | Slew and capacitance | within Liberty and SDC limits | 73 slew and 115 capacitance pins over at the slow corner (an SRAM address pin 2.00 ns at the typical corner against 0.476); clock slew within 150 ps (run 11: 844 ps on 101 pins) | run 12 |
 | Port registers against the mean clock arrival | within 0.5 ns | clk_cap 1.72 ns (17 of 36), clk_core 0.53 ns (2 of 63); run 11 was within | run 12 |
@@ -62,37 +62,41 @@ layer); CI.
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- Timing after routing. Run 12 misses setup by 1.69 ns on 169 endpoints and hold by
-  0.83 ns on 10, with 115 capacitance and 73 slew pins over, and clk_cap's port registers
-  spread 1.72 ns from the mean; run 11 missed setup by 2.10 ns and hold by 0.17 ns.
-  Global routing reads -0.001 ns, and the extraction of the detailed routes about 0.94 ns
-  worse. Repairing the routed design helps setup only in part, because the nets that are
-  routed again come out far longer than their estimates: a full new routing in a new
-  session (run 11, -0.94 to -2.29 ns) and an incremental one in the routing session
-  (run 12, -0.94 to -3.24 ns after its first round, 48 pF more on the rerouted nets, and
-  -1.86 ns after its second). Clock nets rerouted so made hold and port skew worse. The
-  next step is to reach the margin before detailed routing
-  (runs/r12_route_session_repair.rst).
-- Clock slew passes in run 12, whose routing session splits leaf nets that reach
-  registers over 500 to 750 um of the west channels (run 11: 844 ps at the typical
-  corner on 101 pins, against 150 ps).
+- Timing after routing. Runs 11 and 12 repaired the routed design and routed the changed
+  nets again, and the rerouted nets came out two to three times longer than estimated
+  (run 12: setup -1.69 ns, hold -0.83 ns, clk_cap port registers 1.72 ns from the mean).
+  Run 14 repairs with margins before detailed routing instead, and its first extraction
+  was met but for a hold miss of 0.014 ns and port registers of clk_core and clk_cap
+  0.57 and 0.60 ns after their clock's mean. The route stage now moves late port
+  registers up their tree on its own global routes, before detailed routing; its run
+  (commit fbf249a) had not finished when this README was written.
+- Port registers of clk_cap depend on how each global routing routes the clk_cap tree.
+  u_capture.beat_data[24] was extracted 0.24 ns after the mean in run 14's first routing,
+  and a new global routing of the same repaired database put it 0.70 ns after
+  (runs/r14_clock_gates_and_margins.rst).
 - The SRAMs of clk_core are clocked 1.38 ns before the registers' mean in run 11's final
   database (scripts/check_targets.tcl), where the plan takes about 0.5 ns.
-- DRC density: the sign-off command's deck notes that density was not checked. Run 12 is
-  otherwise clean in the deck (run 11's markers came from patches dropped by extraction,
-  fixed in commit 93414e2).
+- DRC density is not checked. The sign-off command runs the kit's density rules only when
+  the configuration asks for them, and the block has no metal fill, which the chip adds.
+  Run 12 is otherwise clean in the deck.
 - Antennas: none for sign-off in run 12 after three rounds (run 11: 5 nets), but the own
   antenna check (the kit's deck with diodes counted by layer) finds about 9 gates, 5 of
-  them beside the west memory column; they were not traced to nets.
-- The kit-update ECO: run 13 routed it in full, but its repair round stopped (its
-  script was edited while it ran), and without repair it loses 0.59 ns against run 11,
-  more than the 0.4 ns reserve. Its sign-off configuration names the frozen synthesized
-  netlist, which holds the banned cells, so size and equiv cannot run on it.
-- Three control mutants survive: a sequencer age mark and an age tag at row-0 entry,
-  which only ever touch ages that hold no row, and the back-substitution clock-gate
-  enable stuck at 1, which only costs power. These are readings of the RTL, not
-  finished proofs. SATURATED and SINGULAR cannot be reached from the ports with a
-  legal configuration.
+  them beside the west memory column; they were not traced to nets. Diodes beside the
+  SRAMs' pins are not added.
+- The kit-update ECO: run 13 routed it in full without repair and lost 0.59 ns against
+  run 11, more than the 0.4 ns reserve. The ECO now repairs with margins at global
+  routing, as the main flow does, and its sign-off configuration reads the synthesized
+  netlist with the same replacements (eco/map_netlist.py, commit 931289a), but it has not
+  been run again.
+- Three control mutants survive, and no test can see them at the block's ports: all
+  eleven bench runs pass on hand-mutated copies of each. tests/formal/run.sh proves at
+  the sequencer's outputs that the age-mark mutant changes read_initial and diag_init only
+  while their enables are low, and that the age-tag mutant shifts the row tags by one
+  fixed offset per solve, modulo 6 (sby, abc pdr, 853 s and 704 s). That the rotation and
+  vectoring cells ignore those values and use the tags only modulo 1, 2 or 3 is read from
+  the RTL, not proved. The back-substitution clock-gate enable stuck at 1 costs power
+  only; its proof stayed undecided after 30 minutes, and a bench check would have to
+  reach inside the design, which sign-off does not allow.
 - The placed count is about twice the planned 32,000 cells, because the fifteen
   Booth multipliers map to about 2,400 cells each.
 
