@@ -25,9 +25,10 @@ set global_clock_split_slew 0.13
 
 # Repair after detailed routing, in the routing session (flow/route_repair.tcl). Setup is
 # repaired to a small margin, since the nets that are routed again come out longer than
-# their global routes. A second round runs while setup or hold still misses.
+# their global routes. One round only: with the margins taken before detailed routing
+# little is left, and each round's rerouted nets come back longer (run 12).
 set route_repair_setup_margin 0.1
-set route_repair_rounds 2
+set route_repair_rounds 1
 set route_antenna_rounds 3
 # Register clock pins over this slew at the slow corner get a buffer of their own, in groups
 # along the net of at most the span (clock_split_span in flow/layout_config.tcl). The
