@@ -29,11 +29,11 @@ Changes
 - Global routing (commit cf61fcd): up to three repair rounds with margins of 0.3 ns for
   setup, 20% for slew and capacitance and 0.1 ns for hold. The first round also delays
   early port registers and splits register clock nets over 0.13 ns of slew.
-- Route stage (commits a7ea8ac and b7a55c5): global routing and its repair are a stage of
+- Route stage (commits a7ea8ac to fbf249a): global routing and its repair are a stage of
   their own (flow/global_route.tcl). The route stage routes the repaired design globally
-  again, moves port registers that lie beyond 0.45 ns of their clock's mean (within the
-  fanout limit), and routes in detail. The post-route round runs only when something
-  misses.
+  again, repairs where the margins are missed, moves port registers that lie beyond
+  0.45 ns of their clock's mean (within the fanout limit) and routes in detail. The
+  post-route round runs only when something misses.
 
 Tree and global routing
 -----------------------
@@ -129,4 +129,60 @@ Route stage
 -----------
 
 The route stage of commit fbf249a ran from the global-route stage's database at 13
-threads.
+threads and took 9,790 s (detailed routing about 85 minutes). Its repair rounds at global
+routing ended at setup +0.236 ns and hold -0.022 ns; after the port register moves
+(18, all leaf or split buffers moved up a level) the estimate read setup +0.292 ns and
+clk_cap's port registers 0.532 ns after the mean. The first extraction::
+
+    route_extracted_0: slow clk_core port_register_offset 0.417 within 0.500 u_backsub.skid_valid
+    route_extracted_0: slow clk_cap port_register_offset 0.401 within 0.500 u_capture.beat_data[30]
+    repair: route_extracted_0 on extraction, worst setup -0.062 ns, worst hold 0.012 ns
+    route: route_extracted_0, 0 port register clocks beyond 0.45 ns, 14 slew, capacitance and fanout violations
+
+The one post-route round (commit 6bf4785 set one round while the session ran) changed 88
+instances and routed 421 nets again, and three antenna rounds followed (349 nets, then
+16, then 1, then none). The repair stage's extraction of the final routes then read::
+
+    repair: tns_setup -11.730
+    repair: repair on extraction, worst setup -1.013 ns, worst hold 0.052 ns
+
+The worst path, u_vectoring.stage1_a[24] to g_square_level[2].g_group[1].y[14], shows
+the same fault as runs 11 and 12. A buffer that the post-route round inserted drives a
+net that came back long from rerouting::
+
+    8  0.369  2.324  1.821  10.925 ^ fanout40517/X (sg13g2_buf_1)
+    6  0.276  1.419  1.343   5.199 v u_vectoring.stage1_a[24]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+
+The antenna rounds routed 366 nets again on top of the round's 421. The first extraction
+was 0.06 ns from setup closure with hold met and every port register in its window, so
+the next run should leave it as it is. That means repairing the 14 electrical violations
+by resizing only, fixing the last setup paths by resizing, and putting the antenna diodes
+in before detailed routing with enough margin that no reroute follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - Run 12 final
+     - Run 14, first extraction
+     - Run 14 final
+   * - setup WNS / TNS (ns)
+     - -1.862 / -113.0
+     - -0.062 / -0.10
+     - -1.013 / -11.73
+   * - hold, worst corner (ns)
+     - -1.776
+     - +0.012
+     - +0.052
+   * - port registers, clk_core / clk_cap (ns from the mean)
+     - 0.53 / 1.72
+     - 0.417 / 0.401
+     - 0.411 / 0.402
+   * - clk_core register spread (ns)
+     - 3.97
+     - 1.20
+     - 1.20
+
+The run 12 column is from its repair stage's extraction, like the run 14 final column.
+Fill gave 78,340 cells without fill and 148,917 fill cells, 1,201,381 um2 of standard
+cells, 61.5% of the core. Picture: runs/r14_routed.png.

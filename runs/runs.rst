@@ -205,6 +205,17 @@ fast corner. Each run that decided something has a record beside this table.
      - not counted
      - not counted
      - r14_clock_gates_and_margins.rst
+   * - 14d
+     - fbf249a (route stage; one post-route round from 6bf4785), from run 14's global-route database
+     - GDS and views; sign-off timing, layout and logic groups
+     - -0.804 (sign-off, extracted; first extraction -0.062)
+     - -8.06
+     - met
+     - 0
+     - 0 (router); antenna pass
+     - 78,340
+     - 1,201,381
+     - r14_clock_gates_and_margins.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 11's
 figures: its final database, signed off with the limits and design configuration of

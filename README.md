@@ -7,7 +7,7 @@ SRAM, solves for the coefficients in a short floating format and sends them over
 valid/ready port. It is one flat block on IHP SG13G2 at 118 MHz with six two-port
 SRAMs, an AXI4-Lite register port and three clocks.
 
-![routed layout](runs/r12_routed.png)
+![routed layout](runs/r14_routed.png)
 
 ## Targets and measured results
 
@@ -28,18 +28,18 @@ global routes. Its figures below name the try and commit they come from.
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl, run 11 |
 | clk_core setup after the clock tree (slow corner) | met, within about 5% before routing | -0.096 ns, hold met at both corners | run 14, commit cf61fcd (run 11: -0.105 ns) |
 | clk_core setup at global routing, after repair | within about 5% | +0.204 ns, hold +0.075 ns, TNS 0, no overflow | run 14, global-route stage of commit cf61fcd (run 12: -0.001 ns, hold -0.340 ns) |
-| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | -1.685 ns, 169 endpoints (run 11: -2.104 ns, 108) | run 12, `signoff --only timing,layout,logic` |
-| First extraction after detailed routing, before post-route repair | (no target) | setup +0.012 ns (TNS 0), hold -0.014 ns; port registers of clk_core and clk_cap 0.57 and 0.60 ns after the mean | run 14, commit cf61fcd (run 12: setup -0.942, hold -0.460 ns) |
-| Hold after routing, extracted | met at every corner | -0.832 ns fast on 10 endpoints, cap_credit output -0.050 ns (run 11: -0.168 ns, 33) | run 12 |
-| Slew and capacitance | within Liberty and SDC limits | 73 slew and 115 capacitance pins over at the slow corner (an SRAM address pin 2.00 ns at the typical corner against 0.476); clock slew within 150 ps (run 11: 844 ps on 101 pins) | run 12 |
-| Port registers against the mean clock arrival | within 0.5 ns | clk_cap 1.72 ns (17 of 36), clk_core 0.53 ns (2 of 63); run 11 was within | run 12 |
+| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | -0.804 ns, 16 of 14,247 endpoints, TNS -8.06 ns (run 12: -1.685 ns, 169) | run 14, route stage of commit fbf249a, `signoff --only timing,layout,logic` |
+| First extraction after detailed routing, before post-route repair | (no target) | setup -0.062 ns (TNS -0.10), hold +0.012 ns, port registers within 0.42 ns (run 12: setup -0.942, hold -0.460 ns) | run 14, route stage of commit fbf249a |
+| Hold after routing, extracted | met at every corner | met at every corner, both modes (run 12: -0.832 ns) | run 14 |
+| Slew and capacitance | within Liberty and SDC limits | 16 slew and 25 capacitance pins over at the slow corner, u_cap_obs1 A_ADDR[1] 0.841 ns at the typical corner against 0.476; clock slew within 150 ps | run 14 |
+| Port registers against the mean clock arrival | within 0.5 ns | within: sign-off's clocks check passes (extraction: clk_core 0.411, clk_cap 0.402 ns at the slow corner) | run 14 |
 | Detailed routing and DRC | clean | clean: router 0, sign-off routing and antenna checks, and the kit's DRC deck (density not checked by the command) | run 12, `signoff --only decks`; run 11 had 59,188 minimum-area markers from patches that extraction dropped, fixed in commit 93414e2 |
 | Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
-| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 77,524 in the final database without fill | run 12, `signoff` size |
-| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 60.9% final | run 12 |
+| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 78,340 in the final database without fill | run 14, `signoff` size |
+| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.5% final | run 14 |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | `signoff --only coverage`, commit ed539f0 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit ed539f0; run 11's whole sign-off passes the limits |
-| Crossings, structure, equivalence | pass | pass on the final database | runs 11 and 12 |
+| Crossings, structure, equivalence | pass | pass on the final database | runs 11, 12 and 14 |
 | Gate-level bench | pass | 22 of 22 on the final netlist | run 11 |
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets) | `make own-checks` on runs 11 and 12 |
 | Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 96 markers at about 9 gates, 5 beside the west memory column (run 11: 150) | `make antenna-strict`, run 12 |
