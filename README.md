@@ -41,7 +41,7 @@ global routes. Its figures below name the try and commit they come from.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit ed539f0; run 11's whole sign-off passes the limits |
 | Crossings, structure, equivalence | pass | pass on the final database | runs 11, 12 and 14 |
 | Gate-level bench | pass | 22 of 22 on the final netlist | run 11 |
-| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets) | `make own-checks` on runs 11 and 12 |
+| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets, clock skew clk_core 1.20, clk_cap 0.73, clk_axi 0.10 ns) | `make own-checks`, run 14 |
 | Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 96 markers at about 9 gates, 5 beside the west memory column (run 11: 150) | `make antenna-strict`, run 12 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
 | Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11 and 12 (101.4 mW in run 11); LVS 11 of 11 on both (SRAMs as black boxes) | runs 11, 12 |
@@ -55,27 +55,32 @@ rotation cells; full RTL at two rotation cells, frozen; self-checking testbench
 flow from synthesis through detailed routing with 16 scan chains, antenna repair, fill,
 GDS and hand-off views; the whole sign-off command run on the final database (run 11,
 runs/signoff.csv), with LVS, power, IR, crossings, equivalence, gate-level simulation,
-structure and mutants passing; kit-update views and the ECO scripts (eco/), routed in
-full once (run 13); the project's own checks (scan shift, four-state reset simulation,
+structure and mutants passing; in run 14, hold, the port register window and clock slew
+after routing; kit-update views and the ECO scripts (eco/), routed in full once (run 13); the project's own checks (scan shift, four-state reset simulation,
 targets signoff does not measure, and the kit's antenna deck with diodes counted by
 layer); CI.
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- Timing after routing. Runs 11 and 12 repaired the routed design and routed the changed
-  nets again, and the rerouted nets came out two to three times longer than estimated
-  (run 12: setup -1.69 ns, hold -0.83 ns, clk_cap port registers 1.72 ns from the mean).
-  Run 14 repairs with margins before detailed routing instead, and its first extraction
-  was met but for a hold miss of 0.014 ns and port registers of clk_core and clk_cap
-  0.57 and 0.60 ns after their clock's mean. The route stage now moves late port
-  registers up their tree on its own global routes, before detailed routing; its run
-  (commit fbf249a) had not finished when this README was written.
+- Setup after routing. Run 14 misses setup by 0.80 ns on 16 endpoints and has 16 slew and
+  25 capacitance pins over at the slow corner. Hold, the port register window and clock
+  slew pass. Its first extraction after detailed routing was within 0.06 ns of setup
+  closure, with hold met and every port register in its window. Its post-route round
+  (88 instances, 421 nets) and three antenna rounds (366 nets) routed nets again, and some
+  came back long, such as the net that a new buf_1 (fanout40517) drives on the worst
+  path. Runs 11 and 12 lost more the same way. The next step is to keep the first
+  routes: repair the last paths and the electrical misses by resizing only, and put the
+  antenna diodes in before detailed routing with enough margin that no reroute follows
+  (runs/r14_clock_gates_and_margins.rst).
 - Port registers of clk_cap depend on how each global routing routes the clk_cap tree.
   u_capture.beat_data[24] was extracted 0.24 ns after the mean in run 14's first routing,
-  and a new global routing of the same repaired database put it 0.70 ns after
-  (runs/r14_clock_gates_and_margins.rst).
-- The SRAMs of clk_core are clocked 1.38 ns before the registers' mean in run 11's final
-  database (scripts/check_targets.tcl), where the plan takes about 0.5 ns.
+  and a new global routing of the same repaired database put it 0.70 ns after. The route
+  stage therefore moves port registers on its own global routes, just before detailed
+  routing.
+- The plan clocks the SRAMs about 0.5 ns ahead of their registers. In run 14's final
+  database the SRAMs of clk_core lead the registers' mean by 1.19 ns and those of clk_cap
+  trail it by 0.09 ns (scripts/check_targets.tcl; run 11: clk_core 1.38 ns). Hold passes
+  at the memories, and the five worst setup paths run between registers of u_vectoring.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
   Run 12 is otherwise clean in the deck.
