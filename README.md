@@ -33,7 +33,7 @@ global routes. Its figures below name the try and commit they come from.
 | Hold after routing, extracted | met at every corner | met at every corner, both modes (run 12: -0.832 ns) | run 14 |
 | Slew and capacitance | within Liberty and SDC limits | 16 slew and 25 capacitance pins over at the slow corner, u_cap_obs1 A_ADDR[1] 0.841 ns at the typical corner against 0.476; clock slew within 150 ps | run 14 |
 | Port registers against the mean clock arrival | within 0.5 ns | within: sign-off's clocks check passes (extraction: clk_core 0.411, clk_cap 0.402 ns at the slow corner) | run 14 |
-| Detailed routing and DRC | clean | clean: router 0, sign-off routing and antenna checks, and the kit's DRC deck (density not checked by the command) | run 12, `signoff --only decks`; run 11 had 59,188 minimum-area markers from patches that extraction dropped, fixed in commit 93414e2 |
+| Detailed routing and DRC | clean | run 14: router 0, sign-off routing and antenna checks pass; its DRC deck run had not finished when this README was written. Run 12: the kit's DRC deck clean (density not checked by the command) | runs 12 and 14, `signoff --only decks` |
 | Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
 | Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 78,340 in the final database without fill | run 14, `signoff` size |
 | Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.5% final | run 14 |
@@ -44,7 +44,7 @@ global routes. Its figures below name the try and commit they come from.
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets, clock skew clk_core 1.20, clk_cap 0.73, clk_axi 0.10 ns) | `make own-checks`, run 14 |
 | Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 96 markers at about 9 gates, 5 beside the west memory column (run 11: 150) | `make antenna-strict`, run 12 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11 and 12 (101.4 mW in run 11); LVS 11 of 11 on both (SRAMs as black boxes) | runs 11, 12 |
+| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11, 12 and 14 (101.4 mW in run 11); LVS 11 of 11 on runs 11, 12 and 14 (SRAMs as black boxes) | runs 11, 12, 14 (`signoff --only decks` on run 14's GDS) |
 
 ## Status
 
@@ -84,10 +84,11 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
   Run 12 is otherwise clean in the deck.
-- Antennas: none for sign-off in run 12 after three rounds (run 11: 5 nets), but the own
-  antenna check (the kit's deck with diodes counted by layer) finds about 9 gates, 5 of
-  them beside the west memory column; they were not traced to nets. Diodes beside the
-  SRAMs' pins are not added.
+- Antennas: none for sign-off in runs 12 and 14 after three rounds (run 11: 5 nets), but
+  the own antenna check (the kit's deck with diodes counted by layer) finds about 9 gates, 5 of
+  them beside the west memory column in run 12; they were not traced to nets, and its run
+  on run 14's GDS had not finished when this README was written. Diodes beside the SRAMs'
+  pins are not added.
 - The kit-update ECO: run 13 routed it in full without repair and lost 0.59 ns against
   run 11, more than the 0.4 ns reserve. The ECO now repairs with margins at global
   routing, as the main flow does, and its sign-off configuration reads the synthesized
