@@ -42,7 +42,7 @@ global routes. Its figures below name the try and commit they come from.
 | Crossings, structure, equivalence | pass | pass on the final database | runs 11, 12 and 14 |
 | Gate-level bench | pass | 22 of 22 on the final netlist | run 11 |
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets, clock skew clk_core 1.20, clk_cap 0.73, clk_axi 0.10 ns) | `make own-checks`, run 14 |
-| Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 96 markers at about 9 gates, 5 beside the west memory column (run 11: 150) | `make antenna-strict`, run 12 |
+| Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 62 markers (run 12: 96 at about 9 gates) | `make antenna-strict`, run 14 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
 | Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11, 12 and 14 (101.4 mW in run 11); LVS 11 of 11 on runs 11, 12 and 14 (SRAMs as black boxes) | runs 11, 12, 14 (`signoff --only decks` on run 14's GDS) |
 
@@ -86,9 +86,8 @@ Open (signoff/pending lists each sign-off miss with its figure):
   Run 12 is otherwise clean in the deck.
 - Antennas: none for sign-off in runs 12 and 14 after three rounds (run 11: 5 nets), but
   the own antenna check (the kit's deck with diodes counted by layer) finds about 9 gates, 5 of
-  them beside the west memory column in run 12; they were not traced to nets, and its run
-  on run 14's GDS had not finished when this README was written. Diodes beside the SRAMs'
-  pins are not added.
+  them beside the west memory column in run 12 (96 markers). On run 14's GDS it finds 62
+  markers. They were not traced to nets, and diodes beside the SRAMs' pins are not added.
 - The kit-update ECO: run 13 routed it in full without repair and lost 0.59 ns against
   run 11, more than the 0.4 ns reserve. The ECO now repairs with margins at global
   routing, as the main flow does, and its sign-off configuration reads the synthesized
