@@ -33,7 +33,7 @@ global routes. Its figures below name the try and commit they come from.
 | Hold after routing, extracted | met at every corner | met at every corner, both modes (run 12: -0.832 ns) | run 14 |
 | Slew and capacitance | within Liberty and SDC limits | 16 slew and 25 capacitance pins over at the slow corner, u_cap_obs1 A_ADDR[1] 0.841 ns at the typical corner against 0.476; clock slew within 150 ps | run 14 |
 | Port registers against the mean clock arrival | within 0.5 ns | within: sign-off's clocks check passes (extraction: clk_core 0.411, clk_cap 0.402 ns at the slow corner) | run 14 |
-| Detailed routing and DRC | clean | run 14: router 0, sign-off routing and antenna checks pass; its DRC deck run had not finished when this README was written. Run 12: the kit's DRC deck clean (density not checked by the command) | runs 12 and 14, `signoff --only decks` |
+| Detailed routing and DRC | clean | clean in run 14: router 0, sign-off routing and antenna checks, and the kit's DRC deck, 3 of 3 (density not checked by the command) | run 14, `signoff --only decks` |
 | Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
 | Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 78,340 in the final database without fill | run 14, `signoff` size |
 | Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.5% final | run 14 |
