@@ -81,7 +81,7 @@ $(FLOW)/route.odb: $(SUMS)/route.odb.sum
 else
 $(SUMS)/global_route.odb.sum: flow/global_route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl \
   $(FLOW)/cts.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
-$(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/global_route.odb \
+$(SUMS)/route.odb.sum: flow/route.tcl flow/macro_diodes.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/global_route.odb \
   constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 endif
 

@@ -156,15 +156,19 @@ global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $out_dir/route_detailed.odb
 
-# Repair timing on the extraction with the updated rules, in this session (flow/route_repair.tcl),
-# and the antennas
+# Repair the antennas that the detailed wires leave, then timing on the extraction with the
+# updated rules by resizing only, in this session (flow/route_repair.tcl), as flow/route.tcl does
 set ::routing_session 1
+set ::resize_excluded $banned_cells
+repair_routed_antennas $route_antenna_rounds
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack eco_extracted_$round] setup_slack hold_slack
-  if {$round > 0 && $setup_slack >= 0 && $hold_slack >= 0} break
-  repair_routed_round eco_extracted_$round
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts "eco: eco_extracted_$round, $electrical slew, capacitance and fanout violations"
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} break
+  resize_routed_round eco_extracted_$round
+  repair_routed_antennas $route_antenna_rounds
 }
-repair_routed_antennas $route_antenna_rounds
 
 # Stop on any banned instance that the repair brought back
 foreach inst [$block getInsts] {

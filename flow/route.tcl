@@ -37,6 +37,13 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Diodes at the SRAM pins, whose abstracts carry no antenna values (flow/macro_diodes.tcl)
+source flow/macro_diodes.tcl
+macro_pin_diodes
+detailed_placement
+check_placement -verbose
+global_connect
+
 # Route the repaired design globally again. The router's global routes are needed in the
 # session that routes in detail, for the repair after it (flow/route_repair.tcl), and a
 # database keeps none. Timing-driven rerouting of critical nets is left off, because with
@@ -105,20 +112,21 @@ detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 write_db $out_dir/route_detailed.odb
 
-# Repair timing on the extraction and route the changed nets again, in this session, where
-# the global routes are still at hand (flow/route_repair.tcl). Then repair the antennas
-# that the detailed wires leave.
+# Repair the antennas that the detailed wires leave, then repair timing on the extraction by
+# resizing only and route the changed nets again, in this session, where the global routes
+# are still at hand (flow/route_repair.tcl). A last antenna check follows the rerouting.
 set ::routing_session 1
 source flow/route_repair.tcl
+repair_routed_antennas $route_antenna_rounds
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack route_extracted_$round] setup_slack hold_slack
   set outside [port_registers_outside $route_port_skew_target]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   puts "route: route_extracted_$round, $outside port register clocks beyond [format %.2f $route_port_skew_target] ns, $electrical slew, capacitance and fanout violations"
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $outside == 0 && $electrical == 0} break
-  repair_routed_round route_extracted_$round
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} break
+  resize_routed_round route_extracted_$round
+  repair_routed_antennas $route_antenna_rounds
 }
-repair_routed_antennas $route_antenna_rounds
 
 write_db $out_dir/route.odb
 puts "route: wrote $out_dir/route.odb"

@@ -23,12 +23,14 @@ set global_cap_margin 20
 set global_hold_margin 0.1
 set global_clock_split_slew 0.13
 
-# Repair after detailed routing, in the routing session (flow/route_repair.tcl). Setup is
-# repaired to a small margin, since the nets that are routed again come out longer than
-# their global routes. One round only: with the margins taken before detailed routing
-# little is left, and each round's rerouted nets come back longer (run 12).
+# Repair after detailed routing, in the routing session (flow/route_repair.tcl), by resizing
+# only (resize_routed_round). Setup is repaired to a small margin, since the nets that are
+# routed again come out longer than their global routes. The second round only reads the
+# extraction unless the first left a miss.
 set route_repair_setup_margin 0.1
-set route_repair_rounds 1
+set route_repair_rounds 2
+# A load that the strongest driver reaches over its slew limit gets this buffer beside it
+set electrical_buffer sg13g2_buf_4
 set route_antenna_rounds 3
 # Register clock pins over this slew at the slow corner get a buffer of their own, in groups
 # along the net of at most the span (clock_split_span in flow/layout_config.tcl). The
@@ -45,4 +47,8 @@ set route_port_skew_target 0.45
 set port_skew_stages 6
 # The kit's Liberty allows each net 8 loads, clock nets too
 set clock_fanout_limit 8
-set antenna_margin 10
+# Antenna ratio margins, before detailed routing and after it. At 10% before, run 14's
+# global routes were clean after 838 jumpers and 284 diodes, and its detailed wires still
+# broke the rule on 349 nets, whose repair rounds routed 366 nets again.
+set antenna_margin 30
+set route_antenna_margin 10

@@ -366,15 +366,252 @@ proc repair_routed_round {tag} {
 
 # Repair antennas that the detailed wires leave, in rounds of diodes and rerouting
 proc repair_routed_antennas {rounds} {
-  global reports antenna_diode antenna_margin
+  global reports antenna_diode route_antenna_margin
   for {set round 0} {$round < $rounds} {incr round} {
     set violations [check_antennas -report_file $reports/route_antennas.txt]
     puts "repair: $violations antenna violations, round $round"
     if {$violations == 0} break
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin $route_antenna_margin
     global_connect
     detailed_route -output_drc $reports/route_antenna_drc.rpt -droute_end_iter 64 -verbose 1
   }
   set violations [check_antennas -report_file $reports/route_antennas.txt]
   puts "repair: $violations antenna violations left"
+}
+
+# Cells of the same function with a stronger drive, weakest first, that the timer has and the
+# repairs may use (the ECO adds the kit update's banned cells to resize_excluded)
+proc stronger_masters {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} {
+    return {}
+  }
+  set excluded [concat $::dont_use_cells [expr {[info exists ::resize_excluded] ? $::resize_excluded : {}}]]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(.*)_([0-9]+)$} $name -> candidate_base candidate_drive]} continue
+      if {$candidate_base ne $base || $candidate_drive <= $drive} continue
+      if {[lsearch -exact $excluded $name] >= 0 || [llength [get_lib_cells -quiet */$name]] == 0} continue
+      lappend found [list $candidate_drive $candidate]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# The pins over their slew or capacitance limit at any corner, from the timer's report
+proc electrical_violator_pins {} {
+  set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "repair: unparsed line in the limit report: $line"
+    }
+  }
+  if {$expected > 0 && [llength $pins] == 0} {
+    error "repair: the timer counts $expected slew and capacitance violations and the report lists none"
+  }
+  return [lsort -unique $pins]
+}
+
+# The database net on a pin or port that the timer names. The database escapes the brackets
+# of instance names, which the timer does not.
+proc timer_pin_net {block name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "repair: no port $name"
+    }
+    return [$bterm getNet]
+  }
+  set inst_name [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "repair: no instance $inst_name for pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "repair: no connected pin $name"
+  }
+  return [$iterm getNet]
+}
+
+# Put a buffer beside a load pin that a driver of the strongest drive reaches too slowly, just
+# outside the macro edge nearest to the pin for an SRAM. Returns 1 if one was added.
+proc buffer_far_load {block name tag index} {
+  global electrical_buffer
+  set net [timer_pin_net $block $name]
+  set slash [string last / $name]
+  set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+    return 0
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set edges [list \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 4 * $dbu}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 4 * $dbu}]] \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 4 * $dbu}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 4 * $dbu}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] _ x y
+  }
+  set sta_pin [sta::find_pin $name]
+  insert_buffer -buffer_cell $electrical_buffer -net [get_nets -of_objects $sta_pin] -load_pins $sta_pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name electrical_${tag}_$index -net_name electrical_net_${tag}_$index
+  puts "repair: $tag buffer electrical_${tag}_$index for $name"
+  return 1
+}
+
+# Resize the drivers of pins over their slew or capacitance limit, one drive step a pass.
+# No buffer is added, so no net is split and every net keeps its route.
+proc resize_electrical_drivers {tag} {
+  set block [ord::get_db_block]
+  set resized {}
+  set buffered {}
+  set stuck {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set pins [electrical_violator_pins]
+    set count 0
+    set drivers {}
+    foreach name $pins {
+      set net [timer_pin_net $block $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        dict set stuck $name "no cell drives its net"
+        continue
+      }
+      dict set drivers [[$driver getInst] getName] [list [$driver getInst] $name]
+    }
+    # Resize through the timer, then read the extraction again over fresh estimates: an
+    # insertion after resizing stopped with EST-0104 otherwise
+    set far {}
+    dict for {driver_name entry} $drivers {
+      lassign $entry inst name
+      set stronger [stronger_masters [$inst getMaster]]
+      if {[llength $stronger] == 0} {
+        lappend far $name $driver_name [[$inst getMaster] getName]
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells */[[lindex $stronger 0] getName]] 0]
+      replace_cell [sta::find_instance [string map {\\ {}} [$inst getName]]] $lib_cell
+      dict set resized $driver_name [[lindex $stronger 0] getName]
+      incr count
+    }
+    if {$count} {
+      annotate_extracted $tag
+    }
+    # A load at the end of a long wire from the strongest drive gets a buffer beside it
+    foreach {name driver_name master_name} $far {
+      if {[string first / $name] > 0 && [buffer_far_load $block $name $tag [dict size $buffered]]} {
+        dict set buffered $name $driver_name
+        incr count
+      } else {
+        dict set stuck $name "$master_name has no stronger drive"
+      }
+    }
+    puts "repair: $tag electrical pass $pass, [llength $pins] pins over a limit, $count drivers resized"
+    if {$count == 0} break
+  }
+  dict for {name reason} $stuck {
+    if {![dict exists $buffered $name]} {
+      puts "repair: $tag not resized for $name: $reason"
+    }
+  }
+  puts "repair: $tag [dict size $resized] drivers resized, [dict size $buffered] loads buffered"
+  return [expr {[dict size $resized] + [dict size $buffered]}]
+}
+
+# Legalize the cells that a repair changed or added, with every other cell locked, and report
+# how far they moved
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set free {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      dict set free $name [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set worst 0
+  set worst_name ""
+  dict for {name location} $free {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$moved > $worst} {
+      set worst $moved
+      set worst_name $name
+    }
+  }
+  puts "repair: [dict size $free] changed cells legalized, [llength $locked] locked, largest move [format %.2f $worst] um ($worst_name)"
+}
+
+# One round on the extraction just read, by resizing only: drivers over their slew or
+# capacitance limit and cells on failing setup paths get stronger drives in place, hold
+# gets delay cells only where it fails. Run 14's round of buffering and free legalization
+# (repair_routed_round) changed 88 instances for 11 added buffers and 3 resized cells, and
+# its 421 rerouted nets, with the antenna rounds after it, took setup from -0.062 to -1.013 ns.
+proc resize_routed_round {tag} {
+  global reports route_repair_setup_margin route_hold_margin route_hold_iterations
+  set ::repair_tag $tag
+  set block [ord::get_db_block]
+  set before [instance_states]
+  global_route -start_incremental
+  set resized [resize_electrical_drivers $tag]
+  repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+    repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_iterations -verbose
+    mend_hold_endpoints
+  }
+  legalize_changed $before
+  check_placement -verbose
+
+  # Remove the wires of every net on a changed cell, and route them again
+  set changed_insts 0
+  set dirty {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} continue
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "repair: $tag resized $resized drivers, changed $changed_insts instances, [dict size $dirty] nets to route again ($destroyed had wires)"
+  global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+  global_connect
+  detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
