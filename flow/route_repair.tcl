@@ -586,6 +586,15 @@ proc resize_routed_round {tag} {
     repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_iterations -verbose
     mend_hold_endpoints
   }
+  # Port registers beyond the route port skew target move on their tree last, after every
+  # repair of the round: a repair after reconnected clock pins needs the extraction read
+  # again (annotate_extracted), which the next round's reading does
+  set outside [port_registers_outside $::route_port_skew_target]
+  if {$outside > 0} {
+    puts "repair: $tag $outside port register clocks beyond [format %.2f $::route_port_skew_target] ns"
+    delay_early_port_registers $::route_port_skew_target
+    advance_late_port_registers $::route_port_skew_target
+  }
   legalize_changed $before
   check_placement -verbose
 
