@@ -443,17 +443,29 @@ proc timer_pin_net {block name} {
 }
 
 # Put a buffer beside a load pin that a driver of the strongest drive reaches too slowly, just
-# outside the macro edge nearest to the pin for an SRAM. Returns 1 if one was added.
+# outside the macro edge nearest to the pin for an SRAM, or after such a driver when its own
+# pin is over the limit. Returns 1 if one was added.
 proc buffer_far_load {block name tag index} {
   global electrical_buffer
   set net [timer_pin_net $block $name]
   set slash [string last / $name]
   set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]]
   set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set io [[$iterm getMTerm] getIoType]
+  if {$io eq "OUTPUT" && ![[$inst getMaster] isBlock]} {
+    # The strongest driver itself over its capacitance limit, such as a hold delay cell on a
+    # long net: a buffer beside it takes all its loads
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $electrical_buffer -net [get_nets -of_objects [sta::find_pin $name]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name electrical_${tag}_$index -net_name electrical_net_${tag}_$index
+    puts "repair: $tag buffer electrical_${tag}_$index after $name"
+    return 1
+  }
+  if {$io ne "INPUT"} {
     return 0
   }
-  set dbu [$block getDbUnitsPerMicron]
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
