@@ -1,0 +1,148 @@
+Run 15: SRAM-pin diodes, antennas first, and a resize-only repair after routing
+================================================================================
+
+Run 15 took run 14's global-route database (same RTL, floorplan, placement, tree and
+repair at global routing) through a new route stage, then the repair, fill and view
+stages, and ran the sign-off command's timing, layout and logic groups and its decks on
+the result.
+
+Why
+---
+
+Run 14's first extraction after detailed routing was 0.06 ns from setup closure, with
+hold met and every port register in its window. Its post-route round (88 instances for
+11 added buffers and 3 resized cells, since its legalization moved free neighbours) and
+three antenna rounds routed 787 nets again, some came back long, and sign-off read
+-0.804 ns (runs/r14_clock_gates_and_margins.rst). A scratch session on run 14's final
+database, with its extraction and the route stage's global routes, showed that resizing
+alone cleared it: the drivers of all 41 pins over a slew or capacitance limit took one
+drive step up (27 cells, one buffer at an SRAM address pin), and repair_timing by sizing
+and pin swaps only took estimated setup from -1.013 to +0.201 ns.
+
+The strict antenna check (make own-checks) had put all 62 of run 14's markers on nets at
+SRAM pins. Two were gates inside u_cap_fwd0 and u_cap_obs1 behind port-B enables; five were
+cell inputs that SRAM outputs drive. The SRAMs' abstracts have no antenna values, so
+check_antennas sees neither.
+
+Changes
+-------
+
+- Route stage (commit c8182a4): flow/macro_diodes.tcl puts an sg13g2_antennanp beside each
+  SRAM input (one for each net and SRAM, clock pins left out) and beside each cell input
+  that an SRAM output drives: 609 and 192 diodes. Legalization moved the diodes 21 um on
+  average (up to 61 um, out of the macro halos) and 12 other cells by up to 18 um.
+- Antenna ratio margin before detailed routing 30% (was 10%); after detailed routing 10%.
+- After detailed routing: antenna rounds first, then the extraction, then
+  resize_routed_round (flow/route_repair.tcl): drivers over a limit go one drive step up,
+  a load that the strongest drive reaches too slowly gets a buffer beside it,
+  repair_timing runs with buffering, cloning, buffer removal and sizing down off, and hold
+  gets delay cells only where it fails. Every unchanged cell is locked for legalization,
+  so only the changed cells move. Port registers beyond 0.45 ns move on their tree last in
+  the round (commit ddcbf5b). Up to two rounds, each followed by antenna rounds.
+- Resizing goes through the timer (replace_cell) and the extraction is read again over
+  fresh estimates before any insertion: an insertion after resizing by the database
+  stopped with EST-0104 in the scratch session.
+
+The route stage's session read flow/route_repair.tcl a second time after detailed
+routing, at 09:45, by which time commit ddcbf5b had added the port register moves; both
+the scratch tests and the run used that version. Commit e46bb70, made while the session
+ran its last rounds, gives a strongest-drive cell over its own capacitance limit a buffer
+after it. Run 15 did not have it, and its one electrical miss is such a cell (below).
+
+Route stage
+-----------
+
+The route stage ran at 13 threads and took 9,077 s (run 14: 9,790 s). Global routing and
+its three repair rounds ended at setup +0.176 ns, hold +0.100 ns, TNS 0; after the port
+register moves, clk_core's latest port register read 0.531 ns after the mean on the
+estimate. Before detailed routing the antenna repair found 879 violations and inserted
+746 jumpers and 303 diodes. Detailed routing took about 55 minutes (77,262 violations
+after the first pass, none after the last).
+
+The detailed wires still broke the antenna rule on 357 nets, about as many as run 14's
+349 at a margin of 10%, so the larger margin before routing did not help. Three antenna
+rounds inserted 416, 33 and 2 diodes and routed those nets again. The extraction after
+them, and the round that followed::
+
+    repair: route_extracted_0 on extraction, worst setup -0.247 ns, worst hold -0.020 ns
+    route: route_extracted_0, 2 port register clocks beyond 0.45 ns, 75 slew, capacitance and fanout violations
+    repair: route_extracted_0 electrical pass 0, 49 pins over a limit, 34 drivers resized
+    repair: route_extracted_0 32 drivers resized, 2 loads buffered
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    repair: late port registers, round 0, 1 moves, 0 left at the fanout limit
+    repair: 49 changed cells legalized, 79118 locked, largest move 14.30 um (electrical_route_extracted_0_040534)
+    repair: route_extracted_0 resized 34 drivers, changed 49 instances, 236 nets to route again (228 had wires)
+
+The resizing of the electrical drivers alone cleared setup, so repair_timing found nothing
+under its margin. One pin stayed over: hold39300/X, a hold delay cell
+(sg13g2_dlygate4sd3_1) with no stronger drive. One antenna round followed (5 nets), and
+the second extraction read::
+
+    repair: route_extracted_1 on extraction, worst setup 0.178 ns, worst hold 0.051 ns
+    route: route_extracted_1, 0 port register clocks beyond 0.45 ns, 24 slew, capacitance and fanout violations
+
+The second round changed nothing (hold39300 again), and no antenna violation was left.
+The repair stage's extraction of the final routes read the same figures: setup +0.178 ns,
+hold +0.051 ns, TNS 0 for both, port registers clk_core 0.418 and clk_cap 0.239 ns from
+the mean at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - Run 14 final
+     - Run 15, after antennas
+     - Run 15 final
+   * - setup WNS / TNS (ns)
+     - -1.013 / -11.73
+     - -0.247 / -1.21
+     - +0.178 / 0
+   * - hold, worst corner (ns)
+     - +0.052
+     - -0.020
+     - +0.051
+   * - port registers, clk_core / clk_cap (ns from the mean)
+     - 0.411 / 0.402
+     - 0.507 / 0.239
+     - 0.418 / 0.239
+   * - nets routed again after the first detailed routing
+     - 787
+     - 357 (antennas)
+     - 357 + 236 + 5
+
+Fill gave 79,172 cells without fill and 148,612 fill cells, 1,206,057 um2 of standard
+cells, 61.6% of the core. Picture: runs/r15_routed.png.
+
+Sign-off
+--------
+
+`signoff run signoff/fpe.toml -j 4 --only timing,layout,logic` on the final database and
+views (build/signoff/r15_main):
+
+- slack: every item passes. Setup +0.284 ns at the slow corner (cap_data[27] to
+  u_capture.beat_data[27]), hold +0.084 ns at the fast corner (g_cell[1].u_rot to its
+  SRAM's B_ADDR[1]), in both modes. The check failed only because the pending row for
+  setup had nothing left to cover; the row is removed.
+- clocks: 22 of 22. Port registers clk_core 0.418, clk_cap 0.239 and clk_axi 0.060 ns
+  from the mean at the slow corner; clock slew 108.7 ps at the typical corner against
+  150.
+- electrical: open, one pin. hold39300/X drives 348.6 fF at the slow corner and 311.8 fF
+  at the typical corner against 300 fF. Slew and fanout pass at every corner (worst
+  slew u_cap_obs1 B_ADDR[3], 0.394 ns at the typical corner against 0.476).
+- The other 17 checks of the three groups pass: size, placement, structure, grid,
+  antenna, equiv, crossings, parasitics, corners, macros, power (102.2 mW), routing, ir,
+  constrained, exceptions, sdc and rtl.
+
+`signoff run signoff/fpe.toml -j 2 --only decks` (build/signoff/r15_decks): LVS 11 of 11;
+the DRC result is in the README.
+
+Open after run 15
+-----------------
+
+- hold39300/X, one capacitance pin. Commit e46bb70 buffers such a driver; the main flow
+  has not been run with it.
+- The 0.284 ns of setup at sign-off is under the 0.4 ns that the plan keeps for the kit
+  update; the ECO on this database measures the real loss.
+- The larger antenna margin before detailed routing did not reduce the antenna rounds
+  after it.
