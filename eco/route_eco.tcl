@@ -116,20 +116,12 @@ foreach {corner scale} $rc_scale {
 estimate_parasitics -global_routing
 report_clock_figures eco_global
 
-# Bring port register clocks into sign-off's window and repair on the global-route
-# estimate, as flow/route.tcl does, so that little is left to repair after detailed
-# routing, where changed nets come back from rerouting with detours
+# Repair on the global-route estimate, as flow/route.tcl does, so that little is left to
+# repair after detailed routing, where changed nets come back from rerouting with detours.
+# Port register clocks move after the last repair, as in flow/route.tcl: moved first, they
+# stopped the first repair with EST-0104 on run 15's database.
 source flow/route_repair.tcl
 set ::repair_tag eco_global
-global_route -start_incremental
-detailed_placement
-delay_early_port_registers $route_port_skew_target
-split_slow_clock_nets $global_clock_split_slew
-advance_late_port_registers $route_port_skew_target
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks.rpt
-global_connect
-estimate_parasitics -global_routing
 for {set round 0} {$round < $global_repair_rounds} {incr round} {
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -144,6 +136,15 @@ for {set round 0} {$round < $global_repair_rounds} {incr round} {
   global_connect
   estimate_parasitics -global_routing
 }
+global_route -start_incremental
+detailed_placement
+delay_early_port_registers $route_port_skew_target
+split_slow_clock_nets $global_clock_split_slew
+advance_late_port_registers $route_port_skew_target
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks.rpt
+global_connect
+estimate_parasitics -global_routing
 report_clock_figures eco_global_repaired
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts "eco: worst setup [format %.3f $setup_slack] ns before detailed routing"

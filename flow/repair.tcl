@@ -1,10 +1,14 @@
-# Extracted timing of the routed design
+# Extracted timing of the routed design, and an ECO on it for what the route stage left
 #
-# The timing repair after detailed routing runs inside the routing session
-# (flow/route_repair.tcl, sourced by flow/route.tcl and eco/route_eco.tcl), where the global
-# routes are still at hand. This stage reads the routed database in a new session, extracts
-# it as the views do, reports its slack and clock figures, and writes the database that
-# the fill stage takes.
+# The timing repair after detailed routing runs first inside the routing session
+# (flow/route_repair.tcl, sourced by flow/route.tcl and eco/route_eco.tcl). This stage reads
+# the routed database in a new session and extracts it as the views do. Where setup, hold or
+# a slew or capacitance limit still misses, it runs the same resize-only round on the routed
+# database: the changed cells are legalized with every other cell locked, and only the nets
+# on them are routed again, globally and in detail. A trial on run 15's routed database
+# (one buffer after hold39300, three nets) routed clean in 9 minutes at 3 threads, with 82
+# violations after the router's first pass. Antenna rounds and a new extraction follow. It
+# reports the slack and clock figures and writes the database that the fill stage takes.
 
 source flow/config.tcl
 source flow/layout_config.tcl
@@ -19,9 +23,38 @@ set ::clock_tree_built 1
 set scan_free 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
 source flow/clock_report.tcl
+set_dont_use $dont_use_cells
+# In the kit-update ECO's folder the timing views have no banned cell, so no repair here
+# can choose one
 source flow/route_repair.tcl
-read_routed_slack repair
+
+# The session estimates every net before each reading of the extraction, as the routing
+# session does, so that the repairs find the estimator consistent; and insert_buffer
+# needs a legalization earlier in the session, here with every cell locked
+set ::routing_session 1
+set block [ord::get_db_block]
+set placed [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+lassign [read_routed_slack repair_routed] setup_slack hold_slack
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "repair: repair_routed, $electrical slew and capacitance violations"
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock [join $clock_layers -]
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  resize_routed_round repair_routed
+  repair_routed_antennas $route_antenna_rounds
+  read_routed_slack repair
+}
 
 write_db $out_dir/repair.odb
 puts "repair: wrote $out_dir/repair.odb"

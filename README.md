@@ -46,7 +46,7 @@ Figures below name the run and commit they come from.
 | Crossings, structure, equivalence | pass | pass on the final database | runs 11, 12, 14 and 15 |
 | Gate-level bench | pass | 22 of 22 on the final netlist | run 11 |
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets, clock skew clk_core 1.17, clk_cap 0.60, clk_axi 0.10 ns) | `make own-checks`, run 15 |
-| Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 62 markers (run 12: 96 at about 9 gates) | `make antenna-strict`, run 14 |
+| Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 128 markers at 13 places, none at an SRAM pin (run 14: 62 markers, all at SRAM pins) | `make antenna-strict`, run 15 before the repair stage's ECO |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
 | Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11, 12, 14 and 15 (102.2 mW in run 15); LVS 11 of 11 on runs 11, 12, 14 and 15 (SRAMs as black boxes) | runs 11 to 15 (`signoff --only decks` on run 15's GDS) |
 
@@ -94,10 +94,12 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
   Run 12 is otherwise clean in the deck.
-- Antennas: none for sign-off in runs 12 and 14 after three rounds (run 11: 5 nets), but
-  the own antenna check (the kit's deck with diodes counted by layer) finds about 9 gates, 5 of
-  them beside the west memory column in run 12 (96 markers). On run 14's GDS it finds 62
-  markers. They were not traced to nets, and diodes beside the SRAMs' pins are not added.
+- Antennas: none for sign-off in runs 12, 14 and 15 after the repair rounds (run 11: 5
+  nets), but the own antenna check (the kit's deck with diodes counted by layer) fails.
+  On run 14's GDS all 62 markers were at SRAM pins. Run 15 puts diodes at the SRAM pins,
+  and none of those markers is left, but on run 15's GDS the check finds 128 markers at
+  13 places elsewhere, at hold delay cells, scan flip-flops and logic gates on nets with
+  no SRAM. OpenROAD's antenna check passes those nets. They are not repaired yet.
 - The kit-update ECO: run 13 routed it in full without repair and lost 0.59 ns against
   run 11, more than the 0.4 ns reserve. The ECO now repairs with margins at global
   routing, as the main flow does, and its sign-off configuration reads the synthesized
