@@ -114,6 +114,34 @@ the mean at the slow corner.
 Fill gave 79,172 cells without fill and 148,612 fill cells, 1,206,057 um2 of standard
 cells, 61.6% of the core. Picture: runs/r15_routed.png.
 
+ECO on the routed database (repair stage)
+-----------------------------------------
+
+The route stage's record of run 11 had found that a new session could not route changed
+nets on a routed database (DRT-1010, 1.67 million violations after the first pass). A
+scratch session on run 15's routed database with OpenROAD 26Q2 did it: global routing
+started incremental, one buffer after hold39300 (commit e46bb70's rule), its two cells
+legalized with every other cell locked, three nets without wires, then incremental global
+and detailed routing. The router found 82 violations after its first pass and none after
+the fourth, in 9 minutes at 3 threads.
+
+flow/repair.tcl (commit 143ba04) therefore runs resize_routed_round on the routed database
+whenever its extraction misses setup, hold or a slew or capacitance limit, then antenna
+rounds and a new extraction. On run 15::
+
+    repair: repair_routed on extraction, worst setup 0.178 ns, worst hold 0.051 ns
+    repair: repair_routed, 1 slew and capacitance violations
+    repair: repair_routed buffer electrical_repair_routed_0 after hold39300/X
+    repair: 2 changed cells legalized, 79171 locked, largest move 5.22 um (electrical_repair_routed_040542)
+    repair: repair_routed resized 1 drivers, changed 2 instances, 3 nets to route again (2 had wires)
+    repair: 0 antenna violations left
+    repair: repair on extraction, worst setup 0.178 ns, worst hold 0.051 ns
+
+The stage took 813 s at 4 threads. The final database has 79,173 cells without fill and
+148,611 fill cells, 1,206,072 um2 of standard cells. The database from before this stage is kept
+as build/r15/final.odb (not committed); its sign-off is below as r15_main, and that of
+the final database as r15b_main.
+
 Sign-off
 --------
 
