@@ -145,32 +145,37 @@ the final database as r15b_main.
 Sign-off
 --------
 
-`signoff run signoff/fpe.toml -j 4 --only timing,layout,logic` on the final database and
-views (build/signoff/r15_main):
+`signoff run signoff/fpe.toml -j 4 --only timing,layout,logic` on the database from before
+the repair stage's ECO (build/signoff/r15_main):
 
-- slack: every item passes. Setup +0.284 ns at the slow corner (cap_data[27] to
+- slack: every item passed; setup +0.284 ns, hold +0.084 ns. The check failed only on the
+  pending row for setup, which had nothing left to cover and was removed (commit 62880c3).
+- electrical: open on hold39300/X, 348.6 fF at the slow corner and 311.8 fF at the
+  typical corner against 300 fF.
+- clocks 22 of 22 and the other 17 checks of the three groups passed.
+- `--only decks` (build/signoff/r15_decks): LVS 11 of 11. Its DRC was stopped unfinished
+  when the repair stage's ECO replaced the GDS.
+
+The same groups on the final database, after the repair stage's ECO
+(build/signoff/r15b_main, commit 143ba04), pass every check:
+
+- slack 36 of 36: setup +0.283 ns at the slow corner (cap_data[27] to
   u_capture.beat_data[27]), hold +0.084 ns at the fast corner (g_cell[1].u_rot to its
-  SRAM's B_ADDR[1]), in both modes. The check failed only because the pending row for
-  setup had nothing left to cover; the row is removed.
-- clocks: 22 of 22. Port registers clk_core 0.418, clk_cap 0.239 and clk_axi 0.060 ns
-  from the mean at the slow corner; clock slew 108.7 ps at the typical corner against
-  150.
-- electrical: open, one pin. hold39300/X drives 348.6 fF at the slow corner and 311.8 fF
-  at the typical corner against 300 fF. Slew and fanout pass at every corner (worst
-  slew u_cap_obs1 B_ADDR[3], 0.394 ns at the typical corner against 0.476).
-- The other 17 checks of the three groups pass: size, placement, structure, grid,
-  antenna, equiv, crossings, parasitics, corners, macros, power (102.2 mW), routing, ir,
-  constrained, exceptions, sdc and rtl.
-
-`signoff run signoff/fpe.toml -j 2 --only decks` (build/signoff/r15_decks): LVS 11 of 11;
-the DRC result is in the README.
+  SRAM's B_ADDR[1]), in both modes.
+- electrical: every slew, capacitance and fanout item passes at every corner in both modes
+  (worst capacitance 296.6 fF against 300 at the slow corner; worst slew u_cap_obs1 B_ADDR[3]
+  0.394 ns at the typical corner against 0.476). The check failed only on the pending
+  row, which is removed.
+- clocks 22 of 22: port registers clk_core 0.418, clk_cap 0.239 and clk_axi 0.060 ns from
+  the mean at the slow corner; clock slew 108.7 ps at the typical corner against 150.
+- size, placement, structure, grid, antenna, equiv, crossings, macros, routing,
+  parasitics, corners, power (102.2 mW), exceptions, constrained, sdc, ir (0.08% on VDD)
+  and rtl pass.
 
 Open after run 15
 -----------------
 
-- hold39300/X, one capacitance pin. Commit e46bb70 buffers such a driver; the main flow
-  has not been run with it.
-- The 0.284 ns of setup at sign-off is under the 0.4 ns that the plan keeps for the kit
+- The 0.283 ns of setup at sign-off is under the 0.4 ns that the plan keeps for the kit
   update; the ECO on this database measures the real loss.
 - The larger antenna margin before detailed routing did not reduce the antenna rounds
   after it.

@@ -21,9 +21,11 @@ buffered clock gates and split long clock nets at the tree stage, repair with ma
 global routing, and port register clocks moved on the route stage's own global routes.
 Run 15 (runs/r15_resize_only_repair.rst) took run 14's global-route database through the
 route stage of commits c8182a4 and ddcbf5b: diodes at the SRAM pins, antenna repair before
-the extraction, and a repair after detailed routing that only resizes cells. Its
-sign-off passes setup, hold and the clocks check and leaves one capacitance pin open.
-Figures below name the run and commit they come from.
+the extraction, and a repair after detailed routing that only resizes cells. An ECO on
+the routed database (repair stage of commit 143ba04) then put one buffer after a hold delay
+cell over its capacitance limit. On the final database every check of the sign-off
+command's timing, layout and logic groups passes. Figures below name the run and commit
+they come from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,10 +34,10 @@ Figures below name the run and commit they come from.
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl, run 11 |
 | clk_core setup after the clock tree (slow corner) | met, within about 5% before routing | -0.096 ns, hold met at both corners | run 14, commit cf61fcd (run 11: -0.105 ns) |
 | clk_core setup at global routing, after repair | within about 5% | +0.204 ns, hold +0.075 ns, TNS 0, no overflow | run 14, global-route stage of commit cf61fcd (run 12: -0.001 ns, hold -0.340 ns) |
-| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | met: +0.284 ns, every endpoint, both modes; under the 0.4 ns reserve (run 14: -0.804 ns on 16 endpoints) | run 15, route stage of commits c8182a4 and ddcbf5b, `signoff --only timing,layout,logic` |
-| Extractions after detailed routing | (no target) | after the antenna rounds setup -0.247 ns (TNS -1.21), hold -0.020 ns; after one resize-only round (34 drivers, 6 hold buffers, 236 nets routed again) setup +0.178 ns, hold +0.051 ns, TNS 0 | run 15 |
+| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | met: +0.283 ns, every endpoint, both modes; under the 0.4 ns reserve (run 14: -0.804 ns on 16 endpoints) | run 15, route stage of commits c8182a4 and ddcbf5b, repair stage of 143ba04, `signoff --only timing,layout,logic` |
+| Extractions after detailed routing | (no target) | after the antenna rounds setup -0.247 ns (TNS -1.21), hold -0.020 ns; after one resize-only round (34 drivers, 6 hold buffers, 236 nets routed again) setup +0.178 ns, hold +0.051 ns, TNS 0; unchanged after the repair stage's ECO (one buffer, 3 nets) | run 15 |
 | Hold after routing, extracted | met at every corner | met at every corner, both modes, +0.084 ns at the fast corner | run 15 |
-| Slew and capacitance | within Liberty and SDC limits | one capacitance pin over: hold39300/X 348.6 fF at the slow corner, 311.8 fF at the typical corner, against 300 fF; slew and fanout within at every corner (run 14: 16 slew and 25 capacitance pins); clock slew 108.7 ps against 150 | run 15 |
+| Slew and capacitance | within Liberty and SDC limits | within at every corner in both modes (worst 296.6 fF against 300; run 14: 16 slew and 25 capacitance pins over); clock slew 108.7 ps against 150 | run 15, after the repair stage's ECO (before it: hold39300/X 348.6 fF) |
 | Port registers against the mean clock arrival | within 0.5 ns | within: sign-off's clocks check passes, 22 of 22 (clk_core 0.418, clk_cap 0.239, clk_axi 0.060 ns at the slow corner) | run 15 |
 | Detailed routing and DRC | clean | clean in run 14: router 0, sign-off routing and antenna checks, and the kit's DRC deck, 3 of 3 (density not checked by the command) | run 14, `signoff --only decks` |
 | Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
@@ -59,20 +61,15 @@ rotation cells; full RTL at two rotation cells, frozen; self-checking testbench
 flow from synthesis through detailed routing with 16 scan chains, antenna repair, fill,
 GDS and hand-off views; the whole sign-off command run on the final database (run 11,
 runs/signoff.csv), with LVS, power, IR, crossings, equivalence, gate-level simulation,
-structure and mutants passing; in run 15, setup and hold after routing at every corner
-in both modes, the port register window and clock slew; kit-update views and the ECO scripts (eco/), routed in full once (run 13); the project's own checks (scan shift, four-state reset simulation,
+structure and mutants passing; in run 15, every check of the timing, layout and logic
+groups, with setup and hold after routing met at every corner in both modes, the port
+register window, clock slew and the electrical limits; kit-update views and the ECO scripts (eco/), routed in full once (run 13); the project's own checks (scan shift, four-state reset simulation,
 targets signoff does not measure, and the kit's antenna deck with diodes counted by
 layer); CI.
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- One capacitance pin after routing. Run 15's sign-off passes setup (+0.284 ns) and hold
-  (+0.084 ns) at every corner in both modes and the clocks check, and leaves hold39300/X,
-  a hold delay cell (sg13g2_dlygate4sd3_1), driving 348.6 fF against 300 fF. Run 15's
-  resize-only round had no stronger drive for it. Commit e46bb70 gives such a cell a
-  buffer after it, and the main flow has not been run with that commit
-  (runs/r15_resize_only_repair.rst).
-- Setup's +0.284 ns at sign-off is under the 0.4 ns that the plan keeps for the kit
+- Setup's +0.283 ns at sign-off is under the 0.4 ns that the plan keeps for the kit
   update.
 - The antenna margin of 30% before detailed routing did not reduce the repair after it:
   the detailed wires broke the rule on 357 nets (run 14: 349 at 10%), and their three
