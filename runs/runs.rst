@@ -217,15 +217,15 @@ fast corner. Each run that decided something has a record beside this table.
      - 1,201,381
      - r14_clock_gates_and_margins.rst
    * - 15
-     - c8182a4, ddcbf5b (route stage), from run 14's global-route database
-     - GDS and views; sign-off timing, layout and logic groups, decks
-     - +0.178 (extraction); sign-off +0.284 (all clocks, slow corner)
+     - c8182a4, ddcbf5b (route stage), 143ba04 (repair stage's ECO), from run 14's global-route database
+     - GDS and views; sign-off timing, layout and logic groups pass
+     - +0.178 (extraction); sign-off +0.283 (all clocks, slow corner)
      - 0.00
      - +0.051 (extraction); sign-off +0.084
      - 0
      - 0 (router); antenna pass
-     - 79,172
-     - 1,206,057
+     - 79,173
+     - 1,206,072
      - r15_resize_only_repair.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 11's
