@@ -96,7 +96,11 @@ Open (signoff/pending lists each sign-off miss with its figure):
   On run 14's GDS all 62 markers were at SRAM pins. Run 15 puts diodes at the SRAM pins,
   and none of those markers is left, but on run 15's GDS the check finds 128 markers at
   13 places elsewhere, at hold delay cells, scan flip-flops and logic gates on nets with
-  no SRAM. OpenROAD's antenna check passes those nets. They are not repaired yet.
+  no SRAM. OpenROAD's antenna check passes those nets, but only just: the Metal2 wire on
+  hold37661/A reads a cumulative ratio of 197.37 against 200. The flow's antenna rounds
+  after detailed routing repair with a margin of 10% only once check_antennas, which has no
+  margin, finds a violation, so nets just under the limit are never repaired. Running the
+  repair with its margin whatever the check finds is the next change; it is not made yet.
 - The kit-update ECO: run 13 routed it in full without repair and lost 0.59 ns against
   run 11, more than the 0.4 ns reserve. The ECO now repairs with margins at global
   routing, as the main flow does, and its sign-off configuration reads the synthesized
