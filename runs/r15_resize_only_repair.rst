@@ -172,6 +172,20 @@ The same groups on the final database, after the repair stage's ECO
   parasitics, corners, power (102.2 mW), exceptions, constrained, sdc, ir (0.08% on VDD)
   and rtl pass.
 
+Whole sign-off
+--------------
+
+`signoff run signoff/fpe.toml -j 5 --record` on the final database, GDS and views of
+commit 143ba04's repair stage (build/signoff/r15_whole, 13:30 UTC) ended::
+
+    SIGNOFF PASS fpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Beside the groups above: lock, design, bench 16 of 16 (row 76 cycles, solve 39,343),
+coverage (98.5% of lines, 97.7% of branches), mutants (30 of 30; control 17 of 20, two
+others proved equivalent), gatesim 22 of 22, goals 2 of 2, LVS 11 of 11 and DRC (862
+KLayout rules, 0 violations; density not checked, SRAMs as black boxes) pass. record
+wrote the run's figures to runs/signoff.csv, which before held run 11's.
+
 Open after run 15
 -----------------
 
@@ -179,3 +193,16 @@ Open after run 15
   update; the ECO on this database measures the real loss.
 - The larger antenna margin before detailed routing did not reduce the antenna rounds
   after it.
+- The own antenna check fails on the final GDS with 128 markers at 13 places, none at an
+  SRAM pin (make own-checks, build/checks_r15b). OpenROAD's checker passes those nets just
+  under its limit (hold37661/A, Metal2: 197.37 against 200), and the antenna rounds after
+  detailed routing repair with their margin only after check_antennas, which has none,
+  finds a violation.
+- The kit-update ECO on this database was started twice. The first try stopped with
+  EST-0104 in its first repair at global routing, after port register clocks had been
+  reconnected; eco/route_eco.tcl now moves them after its repairs (commit 143ba04). The
+  second reached detailed routing with setup +0.213 ns at global routing. After its
+  repairs and three port register moves, u_capture.beat_data[25] read 0.997 ns from
+  clk_cap's mean on the estimate (0.752 ns before them). Its split buffer was one of the
+  moves, taken one level up its tree; a move is not checked after it is made. The session
+  ended before that ECO could finish.

@@ -228,7 +228,6 @@ fast corner. Each run that decided something has a record beside this table.
      - 1,206,072
      - r15_resize_only_repair.rst
 
-runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 11's
-figures: its final database, signed off with the limits and design configuration of
-commit 3017bb0 through a scratch configuration that names copies of run 11's database and
-GDS.
+runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 15's
+figures: its final database after the repair stage's ECO, signed off whole with
+`signoff run signoff/fpe.toml -j 5 --record` (SIGNOFF PASS; runs/r15_resize_only_repair.rst).

@@ -12,7 +12,10 @@ SRAMs, an AXI4-Lite register port and three clocks.
 ## Targets and measured results
 
 Figures are from the runs named (runs/runs.rst) and from the commits that a row names.
-The block is not signed off. The RTL is frozen at commit 758c321. Run 11 took the frozen
+The block is signed off: the whole sign-off command (`signoff run signoff/fpe.toml`) ended
+SIGNOFF PASS on run 15's final database, built by the flow of commit 143ba04 (29 checks
+passed; runs/signoff.csv). The kit-update ECO is not signed off (below). The RTL is
+frozen at commit 758c321. Run 11 took the frozen
 RTL to its final database, GDS and hand-off views, and the whole sign-off command ran on
 it (runs/signoff.csv, commit 9a78721). Run 12 (route stage of commit 61e5be2) was signed
 off in the timing, layout, logic and decks groups (runs/r12_route_session_repair.rst).
@@ -23,9 +26,8 @@ Run 15 (runs/r15_resize_only_repair.rst) took run 14's global-route database thr
 route stage of commits c8182a4 and ddcbf5b: diodes at the SRAM pins, antenna repair before
 the extraction, and a repair after detailed routing that only resizes cells. An ECO on
 the routed database (repair stage of commit 143ba04) then put one buffer after a hold delay
-cell over its capacitance limit. On the final database every check of the sign-off
-command's timing, layout and logic groups passes. Figures below name the run and commit
-they come from.
+cell over its capacitance limit. The whole sign-off passes on the final database.
+Figures below name the run and commit they come from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,18 +41,18 @@ they come from.
 | Hold after routing, extracted | met at every corner | met at every corner, both modes, +0.084 ns at the fast corner | run 15 |
 | Slew and capacitance | within Liberty and SDC limits | within at every corner in both modes (worst 296.6 fF against 300; run 14: 16 slew and 25 capacitance pins over); clock slew 108.7 ps against 150 | run 15, after the repair stage's ECO (before it: hold39300/X 348.6 fF) |
 | Port registers against the mean clock arrival | within 0.5 ns | within: sign-off's clocks check passes, 22 of 22 (clk_core 0.418, clk_cap 0.239, clk_axi 0.060 ns at the slow corner) | run 15 |
-| Detailed routing and DRC | clean | clean in run 14: router 0, sign-off routing and antenna checks, and the kit's DRC deck, 3 of 3 (density not checked by the command) | run 14, `signoff --only decks` |
+| Detailed routing and DRC | clean | clean in run 15: router 0, sign-off routing and antenna checks, and the kit's DRC deck, 3 of 3, 862 rules (density not checked by the command) | run 15, whole sign-off |
 | Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
 | Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 79,172 in the final database without fill | run 15, `signoff` size |
 | Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.6% final | run 15 |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | `signoff --only coverage`, commit ed539f0 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, commit ed539f0; run 11's whole sign-off passes the limits |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | run 15's whole sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | run 15's whole sign-off |
 | Crossings, structure, equivalence | pass | pass on the final database | runs 11, 12, 14 and 15 |
-| Gate-level bench | pass | 22 of 22 on the final netlist | run 11 |
+| Gate-level bench | pass | 22 of 22 | run 15's whole sign-off |
 | Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 12 targets, clock skew clk_core 1.17, clk_cap 0.60, clk_axi 0.10 ns) | `make own-checks`, run 15 |
 | Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 128 markers at 13 places, none at an SRAM pin (run 14: 62 markers, all at SRAM pins) | `make antenna-strict`, run 15 before the repair stage's ECO |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11, 12, 14 and 15 (102.2 mW in run 15); LVS 11 of 11 on runs 11, 12, 14 and 15 (SRAMs as black boxes) | runs 11 to 15 (`signoff --only decks` on run 15's GDS) |
+| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11, 12, 14 and 15 (102.2 mW in run 15); LVS 11 of 11 on runs 11, 12, 14 and 15 (SRAMs as black boxes) | runs 11 to 15; run 15's whole sign-off |
 
 ## Status
 
@@ -59,11 +61,11 @@ bit-exact model and float64 accuracy study; schedule generator for one to three
 rotation cells; full RTL at two rotation cells, frozen; self-checking testbench
 (eleven runs, every coefficient bit-exact against the model); constraints by mode;
 flow from synthesis through detailed routing with 16 scan chains, antenna repair, fill,
-GDS and hand-off views; the whole sign-off command run on the final database (run 11,
-runs/signoff.csv), with LVS, power, IR, crossings, equivalence, gate-level simulation,
-structure and mutants passing; in run 15, every check of the timing, layout and logic
-groups, with setup and hold after routing met at every corner in both modes, the port
-register window, clock slew and the electrical limits; kit-update views and the ECO scripts (eco/), routed in full once (run 13); the project's own checks (scan shift, four-state reset simulation,
+GDS and hand-off views; sign-off of the block: the whole sign-off command passes on run
+15's final database (SIGNOFF PASS, 29 checks, runs/signoff.csv), with setup and hold after
+routing met at every corner in both modes, the port register window, clock slew, the
+electrical limits, DRC, LVS, power, IR, crossings, equivalence, bench, coverage,
+mutants and gate-level simulation; kit-update views and the ECO scripts (eco/), routed in full once (run 13); the project's own checks (scan shift, four-state reset simulation,
 targets signoff does not measure, and the kit's antenna deck with diodes counted by
 layer); CI.
 
@@ -101,11 +103,14 @@ Open (signoff/pending lists each sign-off miss with its figure):
   after detailed routing repair with a margin of 10% only once check_antennas, which has no
   margin, finds a violation, so nets just under the limit are never repaired. Running the
   repair with its margin whatever the check finds is the next change; it is not made yet.
-- The kit-update ECO: run 13 routed it in full without repair and lost 0.59 ns against
-  run 11, more than the 0.4 ns reserve. The ECO now repairs with margins at global
-  routing, as the main flow does, and its sign-off configuration reads the synthesized
-  netlist with the same replacements (eco/map_netlist.py, commit 931289a), but it has not
-  been run again.
+- The kit-update ECO is not signed off (signoff/pending keeps run 13's rows for
+  signoff/fpe_eco.toml). On run 15's final database a first try stopped with EST-0104
+  in its first repair at global routing, because port register clocks had been
+  reconnected before it; eco/route_eco.tcl now moves them after its repairs (commit
+  143ba04). The second try reached detailed routing with setup +0.213 ns at global
+  routing, but after its moves u_capture.beat_data[25] read 0.997 ns from clk_cap's mean
+  on the estimate, and the session ended before the ECO finished. A full ECO routes every
+  net again and takes about three hours at 8 threads (runs/r15_resize_only_repair.rst).
 - Three control mutants survive, and no test can see them at the block's ports: all
   eleven bench runs pass on hand-mutated copies of each. tests/formal/run.sh proves at
   the sequencer's outputs that the age-mark mutant changes read_initial and diag_init only
