@@ -52,6 +52,16 @@ after it. Run 15 did not have it, and its one electrical miss is such a cell (be
 Route stage
 -----------
 
+The route stage's global routing, before its repair rounds, had no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          502706        275120           54.73%             0 /  0 /  0
+    Metal3          665555        285248           42.86%             0 /  0 /  0
+    Metal4          584186        209503           35.86%             0 /  0 /  0
+    Metal5          768422         66505            8.65%             0 /  0 /  0
+    Total          2520869        836376           33.18%             0 /  0 /  0
+
+
 The route stage ran at 13 threads and took 9,077 s (run 14: 9,790 s). Global routing and
 its three repair rounds ended at setup +0.176 ns, hold +0.100 ns, TNS 0; after the port
 register moves, clk_core's latest port register read 0.531 ns after the mean on the
@@ -179,6 +189,16 @@ Whole sign-off
 commit 143ba04's repair stage (build/signoff/r15_whole, 13:30 UTC) ended::
 
     SIGNOFF PASS fpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup paths at the slow corner in the functional mode (setup.rpt of that run)::
+
+    clk_cap   cap_data[27] (input port) to u_capture.beat_data[27]                      0.2833 slack (MET)
+    clk_cap   cap_data[22] (input port) to u_capture.beat_data[22]                      0.3132 slack (MET)
+    clk_core  u_vectoring.s[13] to g_cell[0].u_rot.operand_s_beta[17]                   0.4298 slack (MET)
+    clk_core  u_vectoring.stage0_read_data[21] to u_vectoring.stage1_a[27]              0.4577 slack (MET)
+
+The two worst are capture inputs against their port budget; the worst register-to-register
+path, in clk_core, has 0.430 ns.
 
 Beside the groups above: lock, design, bench 16 of 16 (row 76 cycles, solve 39,343),
 coverage (98.5% of lines, 97.7% of branches), mutants (30 of 30; control 17 of 20, two
