@@ -123,6 +123,11 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - The placed count is about twice the planned 32,000 cells, because the fifteen
   Booth multipliers map to about 2,400 cells each.
 
+Run 15's route stage ran with flow/route_repair.tcl as of commit ddcbf5b. Commit e46bb70
+added the buffer after a strongest-drive cell over its capacitance limit, which the route
+stage of a rebuild from this checkout applies itself; the repair stage's ECO applied it to
+run 15. A rebuild has not been run, so its figures are not known.
+
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Tools
