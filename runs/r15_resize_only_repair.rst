@@ -225,4 +225,4 @@ Open after run 15
   repairs and three port register moves, u_capture.beat_data[25] read 0.997 ns from
   clk_cap's mean on the estimate (0.752 ns before them). Its split buffer was one of the
   moves, taken one level up its tree; a move is not checked after it is made. It was
-  stopped in detailed routing at 13:31, since it could not finish in the session's time.
+  stopped in detailed routing at 13:31, since it could not finish in the time left.

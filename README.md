@@ -110,8 +110,8 @@ Open (signoff/pending lists each sign-off miss with its figure):
   143ba04). The second try reached detailed routing with setup +0.213 ns at global
   routing, but after its moves u_capture.beat_data[25] read 0.997 ns from clk_cap's mean
   on the estimate; it was stopped in detailed routing, since it could not finish in the
-  session's time. A full ECO routes every
-  net again and takes about three hours at 8 threads (runs/r15_resize_only_repair.rst).
+  time left. A full ECO routes every net again; from the stages it ran, it would take
+  about three hours at 8 threads (runs/r15_resize_only_repair.rst).
 - Three control mutants survive, and no test can see them at the block's ports: all
   eleven bench runs pass on hand-mutated copies of each. tests/formal/run.sh proves at
   the sequencer's outputs that the age-mark mutant changes read_initial and diag_init only
