@@ -15,10 +15,10 @@ Figures are from the runs named (runs/runs.rst) and from the commits that a row 
 The block is signed off: the whole sign-off command (`signoff run signoff/fpe.toml`) ended
 SIGNOFF PASS on run 15's final database, built by the flow of commit 143ba04 (29 checks
 passed; runs/signoff.csv). The kit-update ECO is not signed off (below). The RTL is
-frozen at commit 758c321. Run 11 took the frozen
-RTL to its final database, GDS and hand-off views, and the whole sign-off command ran on
-it (runs/signoff.csv, commit 9a78721). Run 12 (route stage of commit 61e5be2) was signed
-off in the timing, layout, logic and decks groups (runs/r12_route_session_repair.rst).
+frozen at commit 758c321. Run 11 took the frozen RTL to its final database, GDS and
+hand-off views, and the whole sign-off command ran on it (commit 9a78721; runs/signoff.csv
+held its figures until run 15). The timing, layout, logic and decks groups ran on run 12
+(route stage of commit 61e5be2; runs/r12_route_session_repair.rst).
 Run 14 (runs/r14_clock_gates_and_margins.rst) took the flow from the placed database:
 buffered clock gates and split long clock nets at the tree stage, repair with margins at
 global routing, and port register clocks moved on the route stage's own global routes.
