@@ -140,11 +140,22 @@ global_route -start_incremental
 detailed_placement
 delay_early_port_registers $route_port_skew_target
 split_slow_clock_nets $global_clock_split_slew
+set port_offsets [port_register_offsets]
+set ::port_moves {}
 advance_late_port_registers $route_port_skew_target
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks.rpt
 global_connect
 estimate_parasitics -global_routing
+
+# Take back the register moves that made things worse
+global_route -start_incremental
+set undone [undo_worse_port_moves $port_offsets]
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks_undone.rpt
+if {$undone > 0} {
+  global_connect
+  estimate_parasitics -global_routing
+}
 report_clock_figures eco_global_repaired
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts "eco: worst setup [format %.3f $setup_slack] ns before detailed routing"

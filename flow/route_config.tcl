@@ -45,10 +45,17 @@ set port_skew_target 0.3
 # After detailed routing only registers nearly outside sign-off's window of 0.5 ns move
 set route_port_skew_target 0.45
 set port_skew_stages 6
+# Memory clock pins lead the registers' mean by the planned 0.5 ns (flow/layout_config.tcl);
+# after routing a lead off by more than this tolerance is corrected in the repair stage
+set route_memory_lead_tolerance 0.25
+set memory_delay_buffer sg13g2_buf_2
 # The kit's Liberty allows each net 8 loads, clock nets too
 set clock_fanout_limit 8
 # Antenna ratio margins, before detailed routing and after it. At 10% before, run 14's
 # global routes were clean after 838 jumpers and 284 diodes, and its detailed wires still
-# broke the rule on 349 nets, whose repair rounds routed 366 nets again.
+# broke the rule on 349 nets, whose repair rounds routed 366 nets again. Note that the
+# checker applies these margins to the partial ratios only, which the kit sets on the via
+# layers; the metal layers' cumulative limits get the route margin in the repair stage
+# (repair_antennas_to_margin in flow/route_repair.tcl).
 set antenna_margin 30
 set route_antenna_margin 10

@@ -165,6 +165,7 @@ proc advance_late_port_registers {target} {
           dict set touched [$net getName] 1
           dict set touched [$grandparent getName] 1
           puts "repair: [$buffer getName] for $name from [$parent getName] to [$grandparent getName]"
+          lappend ::port_moves [list [$buffer getName] A [$parent getName] [$grandparent getName] $name]
           incr count
           continue
         }
@@ -174,6 +175,7 @@ proc advance_late_port_registers {target} {
         $iterm connect $parent
         dict set touched [$parent getName] 1
         puts "repair: $name from [$net getName] to [$parent getName]"
+        lappend ::port_moves [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$parent getName] $name]
         incr count
         continue
       }
@@ -184,6 +186,54 @@ proc advance_late_port_registers {target} {
     if {$count == 0} break
   }
   return $moved
+}
+
+# Take back the moves of advance_late_port_registers (listed in ::port_moves) whose port
+# register now lies further from its clock's mean than before, after the caller has routed
+# and estimated them. The move replaces a stage of the tree by the wire from the upper net,
+# and in the ECO's first try on run 15 that put u_capture.beat_data[25] 0.997 ns after
+# the mean, from 0.752. Returns the number of moves taken back.
+proc undo_worse_port_moves {offsets_before} {
+  set block [ord::get_db_block]
+  set after [port_register_offsets]
+  set undone 0
+  foreach move $::port_moves {
+    lassign $move inst_name pin_name old_net new_net register
+    if {![dict exists $offsets_before $register] || ![dict exists $after $register]} continue
+    set before_offset [dict get $offsets_before $register]
+    set after_offset [dict get $after $register]
+    if {abs($after_offset) <= abs($before_offset)} {
+      puts "repair: move of $inst_name/$pin_name kept, $register [format %.3f $before_offset] to [format %.3f $after_offset] ns"
+      continue
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect [$block findNet $old_net]
+    puts "repair: move of $inst_name/$pin_name taken back, $register [format %.3f $before_offset] to [format %.3f $after_offset] ns"
+    incr undone
+  }
+  set ::port_moves {}
+  return $undone
+}
+
+# Return the port registers' offsets from their clock's mean, the larger of the two corners
+proc port_register_offsets {} {
+  set names [port_register_pins]
+  set offsets {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner {slow fast} {
+      set mean [mean_clock_arrival $clock $corner]
+      dict for {pin corners} $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $names $name] || ![dict exists $corners $corner]} continue
+        set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
+        if {![dict exists $offsets $name] || abs($offset) > abs([dict get $offsets $name])} {
+          dict set offsets $name $offset
+        }
+      }
+    }
+  }
+  return $offsets
 }
 
 # Count the port registers outside the target of their clock's mean, either way
@@ -585,12 +635,17 @@ proc legalize_changed {before} {
 # gets delay cells only where it fails. Run 14's round of buffering and free legalization
 # (repair_routed_round) changed 88 instances for 11 added buffers and 3 resized cells, and
 # its 421 rerouted nets, with the antenna rounds after it, took setup from -0.062 to -1.013 ns.
-proc resize_routed_round {tag} {
+proc resize_routed_round {tag {edits {}}} {
   global reports route_repair_setup_margin route_hold_margin route_hold_iterations
   set ::repair_tag $tag
   set block [ord::get_db_block]
   set before [instance_states]
   global_route -start_incremental
+  # Edits of the caller's own, such as memory clock delays, go first so that the repairs
+  # below see them
+  if {$edits ne ""} {
+    uplevel #0 $edits
+  }
   set resized [resize_electrical_drivers $tag]
   repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
@@ -635,4 +690,157 @@ proc resize_routed_round {tag} {
   global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
   global_connect
   detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Return a clock pin's latency at one corner, midway between early and late as sign-off's
+# register mean takes it (mean_clock_arrival), so that derating cancels in a lead
+proc clock_pin_latency {sta_pin clock corner} {
+  sta::worst_slack_cmd max
+  set latencies [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise]
+  if {![dict exists $latencies $clock $corner]} {
+    error "repair: no $clock latency at [get_full_name $sta_pin] at the $corner corner"
+  }
+  return [sta::time_sta_ui [dict get $latencies $clock $corner]]
+}
+
+# Return each memory clock pin's lead on the mean arrival of its own clock's registers at the
+# slow corner, as a list of pin name, clock and lead. A dual-clock memory has a pin on each.
+proc memory_clock_leads {} {
+  set block [ord::get_db_block]
+  set leads {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $::sram_clock_pins {
+      set sta_pin [get_pins [$inst getName]/$pin]
+      set clocks [get_property $sta_pin clocks]
+      if {[llength $clocks] != 1} {
+        error "repair: [get_full_name $sta_pin] has [llength $clocks] clocks"
+      }
+      set clock [get_name [lindex $clocks 0]]
+      set lead [expr {[mean_clock_arrival $clock slow] - [clock_pin_latency $sta_pin $clock slow]}]
+      lappend leads [list [get_full_name $sta_pin] $clock $lead]
+    }
+  }
+  return $leads
+}
+
+# Count the memory clock pins whose lead is beyond the tolerance of the planned lead
+proc memory_leads_outside {} {
+  set outside 0
+  foreach entry [memory_clock_leads] {
+    lassign $entry name clock lead
+    puts "repair: $name ($clock) leads its registers by [format %.3f $lead] ns"
+    if {abs($lead - $::memory_clock_lead) > $::route_memory_lead_tolerance} {
+      incr outside
+    }
+  }
+  return $outside
+}
+
+# Delay memory clocks that come too early. The tree stage taps each memory clock at about the
+# planned lead on the placement estimate, and routing moves the registers' mean and the taps
+# apart. A buffer goes in front of the memory's clock buffer, one at a time, until the lead
+# is within half the tolerance of the plan. A memory that comes too late is only reported:
+# its tap would have to move up the tree.
+proc delay_early_memory_clocks {} {
+  global memory_clock_lead route_memory_lead_tolerance memory_delay_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set done {}
+  set added 0
+  foreach entry [memory_clock_leads] {
+    lassign $entry name clock lead
+    if {$lead - $memory_clock_lead <= $route_memory_lead_tolerance} continue
+    set sta_pin [get_pins $name]
+    set net [[sta::sta_to_db_pin $sta_pin] getNet]
+    if {[dict exists $done [$net getName]]} continue
+    dict set done [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "repair: no driver on the clock net of $name"
+    }
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] x y
+    for {set stage 0} {$stage < 6 && $lead - $memory_clock_lead > $route_memory_lead_tolerance / 2} {incr stage} {
+      set input [get_pins [$buffer getName]/A]
+      set buffer_name [$buffer getName]_delay_$stage
+      insert_buffer -buffer_cell $memory_delay_buffer -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      incr added
+      set lead [expr {[mean_clock_arrival $clock slow] - [clock_pin_latency $sta_pin $clock slow]}]
+      puts "repair: $name delayed by $buffer_name, lead [format %.3f $lead] ns"
+    }
+  }
+  puts "repair: $added memory clock delay buffers"
+  return $added
+}
+
+# Scale the cumulative antenna ratio limits of the technology by a factor, and return the old
+# limits for restore_antenna_limits
+proc scale_antenna_limits {factor} {
+  set limits {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    if {[$rule getCAR] == 0} continue
+    dict set limits [$layer getName] [$rule getCAR]
+    $rule setCAR [expr {[$rule getCAR] * $factor}]
+  }
+  return $limits
+}
+proc restore_antenna_limits {limits} {
+  set tech [[ord::get_db] getTech]
+  dict for {name limit} $limits {
+    [[$tech findLayer $name] getDefaultAntennaRule] setCAR $limit
+  }
+}
+
+# Repair antennas to a margin on the cumulative ratios. The checker applies -ratio_margin to
+# the partial ratios only, and the kit's metal layers have cumulative limits alone (200), so
+# nets just under the limit passed; run 15's GDS broke the rule at 13 places under a stricter
+# reading of the kit's deck (hold37661/A, Metal2: 197.37 in OpenROAD). The limits are lowered
+# in this session only, for the check and the repair, and restored before anything is
+# written. Changed cells are legalized with every other cell locked, and their nets routed
+# again.
+proc repair_antennas_to_margin {tag rounds} {
+  global reports antenna_diode route_antenna_margin
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set limits [scale_antenna_limits [expr {1.0 - $route_antenna_margin / 100.0}]]
+    set violations [check_antennas -report_file $reports/${tag}_antennas_$round.txt]
+    puts "repair: $tag round $round, $violations nets over [expr {100 - $route_antenna_margin}]% of the antenna limit"
+    if {$violations == 0} {
+      restore_antenna_limits $limits
+      break
+    }
+    set before [instance_states]
+    global_route -start_incremental
+    repair_antennas $antenna_diode -iterations 3
+    restore_antenna_limits $limits
+    legalize_changed $before
+    check_placement -verbose
+    set dirty {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set dirty [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $dirty {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "repair: $tag round $round, [dict size $dirty] nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/${tag}_antenna_congestion.rpt
+    global_connect
+    detailed_route -output_drc $reports/${tag}_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  set violations [check_antennas -report_file $reports/${tag}_antennas.txt]
+  puts "repair: $tag $violations antenna violations left at the kit's limits"
 }

@@ -299,35 +299,84 @@ proc check_clocks {block} {
     set source "parasitics estimated from placement"
   }
   puts "check_targets: clocks at the slow corner, $source"
+
+  # Registers of each clock, memories apart
+  set means {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set flops {}
-    set macros {}
+    set midway {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
       set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival]} {
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $arrival] || ![string is double -strict $early]} {
         result clock_tree_$name FAIL - "no arrival at [get_full_name $pin]"
         return
       }
-      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        lappend macros $arrival
-      } else {
-        lappend flops $arrival
-      }
+      lappend flops $arrival
+      lappend midway [expr {($early + $arrival) / 2}]
     }
     if {![llength $flops]} {
-      result clock_tree_$name FAIL - "no flop on the clock"
+      result clock_skew_$name FAIL - "no flop on the clock"
       continue
     }
     set early [tcl::mathfunc::min {*}$flops]
     set late [tcl::mathfunc::max {*}$flops]
     set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-    set note [format "insertion %.3f to %.3f ns, mean %.3f ns over %d flops" $early $late $mean [llength $flops]]
-    if {[llength $macros]} {
-      set macro_mean [expr {[tcl::mathop::+ {*}$macros] / [llength $macros]}]
-      append note [format ", %d macro clock pins %.3f ns from the flop mean" [llength $macros] [expr {$macro_mean - $mean}]]
+    dict set means $name [expr {[tcl::mathop::+ {*}$midway] / [llength $midway]}]
+    result clock_skew_$name PASS [format "%.3f ns" [expr {$late - $early}]] \
+      [format "insertion %.3f to %.3f ns, mean %.3f ns over %d flops" $early $late $mean [llength $flops]]
+  }
+
+  # Each memory clock pin against the mean of its own clock's registers, both midway between
+  # early and late arrival as sign-off takes the mean. A dual-clock memory has a pin on
+  # each clock, so all_registers -clock lists its other pin too.
+  check_memory_leads $block $means
+}
+
+# Measure the lead of each memory clock pin on its registers, within the repair stage's
+# tolerance of the planned lead
+proc check_memory_leads {block means} {
+  global memory_clock_lead route_memory_lead_tolerance
+  set leads {}
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name ni $::sram_clock_pins} continue
+      set pin [get_pins [$inst getName]/$pin_name]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        result memory_clock_lead FAIL - "[get_full_name $pin] has [llength $clocks] clocks"
+        return
+      }
+      set clock [get_name [lindex $clocks 0]]
+      set arrival [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {![dict exists $means $clock] || ![string is double -strict $arrival] || ![string is double -strict $early]} {
+        result memory_clock_lead FAIL - "no arrival or register mean for [get_full_name $pin]"
+        return
+      }
+      set lead [expr {[dict get $means $clock] - ($early + $arrival) / 2}]
+      puts [format "check_targets: memory clock %-45s %-8s leads by %.3f ns" [get_full_name $pin] $clock $lead]
+      lappend leads $lead
+      if {abs($lead - $memory_clock_lead) > $route_memory_lead_tolerance} {
+        lappend outside [get_full_name $pin]
+      }
     }
-    result clock_skew_$name PASS [format "%.3f ns" [expr {$late - $early}]] $note
+  }
+  if {![llength $leads]} {
+    result memory_clock_lead FAIL - "no memory clock pin"
+    return
+  }
+  set figure [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  set note [format "%d pins, target %.2f +- %.2f ns" [llength $leads] $memory_clock_lead $route_memory_lead_tolerance]
+  if {[llength $outside]} {
+    result memory_clock_lead FAIL $figure "$note, outside: [join $outside {, }]"
+  } else {
+    result memory_clock_lead PASS $figure $note
   }
 }
 
@@ -337,6 +386,8 @@ check_diagonal_step
 set block ""
 if {[file exists $database]} {
   source flow/config.tcl
+  source flow/layout_config.tcl
+  source flow/route_config.tcl
   puts "check_targets: reading $database"
   read_db $database
   set block [ord::get_db_block]
