@@ -7,10 +7,10 @@
 # database: the changed cells are legalized with every other cell locked, and only the nets
 # on them are routed again, globally and in detail. A trial on run 15's routed database
 # (one buffer after hold39300, three nets) routed clean in 9 minutes at 3 threads, with 82
-# violations after the router's first pass. Memory clocks that lead their registers by too
-# much get delay buffers in the same round. Antennas are then repaired to a margin on the
-# cumulative ratios, and a new extraction follows. It reports the slack and clock figures
-# and writes the database that the fill stage takes.
+# violations after the router's first pass. Each round first repairs antennas to a margin
+# on the cumulative ratios, and memory clocks that lead their registers by too much get
+# delay buffers in the resizing round. It reports the slack and clock figures and writes
+# the database that the fill stage takes.
 
 source flow/config.tcl
 source flow/layout_config.tcl
@@ -45,23 +45,29 @@ detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
-lassign [read_routed_slack repair_routed] setup_slack hold_slack
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set ports_outside [port_registers_outside $route_port_skew_target]
-set memories_outside [memory_leads_outside]
-puts "repair: repair_routed, $electrical slew and capacitance violations, $ports_outside port register clocks and $memories_outside memory clock pins outside their windows"
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $ports_outside > 0 || $memories_outside > 0} {
-  resize_routed_round repair_routed delay_early_memory_clocks
-  repair_routed_antennas $route_antenna_rounds
-}
+lassign [read_routed_slack repair_routed] setup_slack hold_slack
 
-# Antennas to the margin, then the last extraction
-repair_antennas_to_margin repair $route_antenna_rounds
-read_routed_slack repair
+# Rounds of antenna repair to the margin and resizing. The antennas go first, since the nets
+# they route again can come back longer: in a first try of this stage the diode on
+# u_vectoring.stage0_read_data[53], a net from its flop to a scan input 537 um away, put the
+# worst path at -0.116 ns after the resizing round had run.
+for {set round 0} {$round < $repair_stage_rounds} {incr round} {
+  if {[repair_antennas_to_margin antennas_$round $route_antenna_rounds] > 0} {
+    lassign [read_routed_slack antennas_$round] setup_slack hold_slack
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set ports_outside [port_registers_outside $route_port_skew_target]
+  set memories_outside [memory_leads_outside]
+  puts "repair: round $round, setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $electrical slew and capacitance violations, $ports_outside port register clocks and $memories_outside memory clock pins outside their windows"
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $ports_outside == 0 && $memories_outside == 0} break
+  resize_routed_round repair_$round delay_early_memory_clocks
+  repair_routed_antennas $route_antenna_rounds
+  lassign [read_routed_slack repair_$round] setup_slack hold_slack
+}
 memory_leads_outside
 
 write_db $out_dir/repair.odb

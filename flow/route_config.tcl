@@ -32,6 +32,8 @@ set route_repair_rounds 2
 # A load that the strongest driver reaches over its slew limit gets this buffer beside it
 set electrical_buffer sg13g2_buf_4
 set route_antenna_rounds 3
+# Rounds of the repair stage (flow/repair.tcl): antennas to the margin, then resizing
+set repair_stage_rounds 3
 # Register clock pins over this slew at the slow corner get a buffer of their own, in groups
 # along the net of at most the span (clock_split_span in flow/layout_config.tcl). The
 # specification's clock slew limit is 0.15 ns at the typical corner.

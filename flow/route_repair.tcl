@@ -806,6 +806,7 @@ proc restore_antenna_limits {limits} {
 proc repair_antennas_to_margin {tag rounds} {
   global reports antenna_diode route_antenna_margin
   set block [ord::get_db_block]
+  set repaired 0
   for {set round 0} {$round < $rounds} {incr round} {
     set limits [scale_antenna_limits [expr {1.0 - $route_antenna_margin / 100.0}]]
     set violations [check_antennas -report_file $reports/${tag}_antennas_$round.txt]
@@ -814,6 +815,7 @@ proc repair_antennas_to_margin {tag rounds} {
       restore_antenna_limits $limits
       break
     }
+    incr repaired $violations
     set before [instance_states]
     global_route -start_incremental
     repair_antennas $antenna_diode -iterations 3
@@ -843,4 +845,5 @@ proc repair_antennas_to_margin {tag rounds} {
   }
   set violations [check_antennas -report_file $reports/${tag}_antennas.txt]
   puts "repair: $tag $violations antenna violations left at the kit's limits"
+  return $repaired
 }
