@@ -118,8 +118,11 @@ report_clock_figures eco_global
 
 # Repair on the global-route estimate, as flow/route.tcl does, so that little is left to
 # repair after detailed routing, where changed nets come back from rerouting with detours.
-# Port register clocks move after the last repair, as in flow/route.tcl: moved first, they
-# stopped the first repair with EST-0104 on run 15's database.
+# Early port register clocks are delayed after the last repair: changed first, they stopped
+# the first repair with EST-0104 on run 15's database. Late ones are left to the rounds after
+# detailed routing. Moved up their tree here, on run 15's database, they came out later
+# still on the estimate (u_capture.beat_data[25] from 0.617 to 0.997 ns), and moved back,
+# 1.578 ns, since each move routes the clk_cap tree nets again.
 source flow/route_repair.tcl
 set ::repair_tag eco_global
 for {set round 0} {$round < $global_repair_rounds} {incr round} {
@@ -140,22 +143,10 @@ global_route -start_incremental
 detailed_placement
 delay_early_port_registers $route_port_skew_target
 split_slow_clock_nets $global_clock_split_slew
-set port_offsets [port_register_offsets]
-set ::port_moves {}
-advance_late_port_registers $route_port_skew_target
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks.rpt
 global_connect
 estimate_parasitics -global_routing
-
-# Take back the register moves that made things worse
-global_route -start_incremental
-set undone [undo_worse_port_moves $port_offsets]
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_clocks_undone.rpt
-if {$undone > 0} {
-  global_connect
-  estimate_parasitics -global_routing
-}
 report_clock_figures eco_global_repaired
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts "eco: worst setup [format %.3f $setup_slack] ns before detailed routing"

@@ -7,10 +7,10 @@
 # database: the changed cells are legalized with every other cell locked, and only the nets
 # on them are routed again, globally and in detail. A trial on run 15's routed database
 # (one buffer after hold39300, three nets) routed clean in 9 minutes at 3 threads, with 82
-# violations after the router's first pass. Each round first repairs antennas to a margin
-# on the cumulative ratios, and memory clocks that lead their registers by too much get
-# delay buffers in the resizing round. It reports the slack and clock figures and writes
-# the database that the fill stage takes.
+# violations after the router's first pass. Memory clocks that lead their registers by too
+# much get delay buffers in the resizing round. Antennas are then repaired to a margin on
+# the cumulative ratios, where timing allows. It reports the slack and clock figures and
+# writes the database that the fill stage takes.
 
 source flow/config.tcl
 source flow/layout_config.tcl
@@ -50,25 +50,41 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 lassign [read_routed_slack repair_routed] setup_slack hold_slack
+set extraction repair_routed
 
-# Rounds of antenna repair to the margin and resizing. The antennas go first, since the nets
-# they route again can come back longer: in a first try of this stage the diode on
-# u_vectoring.stage0_read_data[53], a net from its flop to a scan input 537 um away, put the
-# worst path at -0.116 ns after the resizing round had run.
+# Rounds of resizing while a limit or a window is missed. Memory clocks that lead by too
+# much get their delay buffers in the round, ahead of its hold repair.
 for {set round 0} {$round < $repair_stage_rounds} {incr round} {
-  if {[repair_antennas_to_margin antennas_$round $route_antenna_rounds] > 0} {
-    lassign [read_routed_slack antennas_$round] setup_slack hold_slack
-  }
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set ports_outside [port_registers_outside $route_port_skew_target]
-  set memories_outside [memory_leads_outside]
-  puts "repair: round $round, setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $electrical slew and capacitance violations, $ports_outside port register clocks and $memories_outside memory clock pins outside their windows"
+  set memories_outside [memory_leads_outside 1]
+  puts "repair: round $round, setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $electrical slew and capacitance violations, $ports_outside port register clocks outside their window, $memories_outside memory clock pins too early"
   if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $ports_outside == 0 && $memories_outside == 0} break
-  resize_routed_round repair_$round delay_early_memory_clocks
+  resize_routed_round $extraction delay_early_memory_clocks
   repair_routed_antennas $route_antenna_rounds
-  lassign [read_routed_slack repair_$round] setup_slack hold_slack
+  set extraction repair_$round
+  lassign [read_routed_slack $extraction] setup_slack hold_slack
 }
-memory_leads_outside
+write_db $out_dir/repair_timing.odb
 
-write_db $out_dir/repair.odb
+# Antennas to the margin, kept only if timing and the limits still hold after them. The
+# nets are routed again in full, and in this session they can come back much longer: in
+# two tries on run 15's routed database, 69 and 70 nets took setup to -0.735 and -0.116 ns
+# (u_vectoring.stage0_read_data[53], a net from its flop to a scan input 537 um away).
+set antenna_nets [repair_antennas_to_margin antennas $route_antenna_rounds]
+set kept 1
+if {$antenna_nets > 0} {
+  lassign [read_routed_slack antennas] antenna_setup antenna_hold
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$antenna_setup < 0 || $antenna_hold < 0 || $electrical > 0} {
+    puts "repair: antenna repair to the margin taken back: setup [format %.3f $antenna_setup] ns, hold [format %.3f $antenna_hold] ns, $electrical slew and capacitance violations"
+    set kept 0
+  }
+}
+if {$kept} {
+  memory_leads_outside
+  write_db $out_dir/repair.odb
+} else {
+  file copy -force $out_dir/repair_timing.odb $out_dir/repair.odb
+}
 puts "repair: wrote $out_dir/repair.odb"

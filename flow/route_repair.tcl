@@ -165,7 +165,6 @@ proc advance_late_port_registers {target} {
           dict set touched [$net getName] 1
           dict set touched [$grandparent getName] 1
           puts "repair: [$buffer getName] for $name from [$parent getName] to [$grandparent getName]"
-          lappend ::port_moves [list [$buffer getName] A [$parent getName] [$grandparent getName] $name]
           incr count
           continue
         }
@@ -175,7 +174,6 @@ proc advance_late_port_registers {target} {
         $iterm connect $parent
         dict set touched [$parent getName] 1
         puts "repair: $name from [$net getName] to [$parent getName]"
-        lappend ::port_moves [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$parent getName] $name]
         incr count
         continue
       }
@@ -186,54 +184,6 @@ proc advance_late_port_registers {target} {
     if {$count == 0} break
   }
   return $moved
-}
-
-# Take back the moves of advance_late_port_registers (listed in ::port_moves) whose port
-# register now lies further from its clock's mean than before, after the caller has routed
-# and estimated them. The move replaces a stage of the tree by the wire from the upper net,
-# and in the ECO's first try on run 15 that put u_capture.beat_data[25] 0.997 ns after
-# the mean, from 0.752. Returns the number of moves taken back.
-proc undo_worse_port_moves {offsets_before} {
-  set block [ord::get_db_block]
-  set after [port_register_offsets]
-  set undone 0
-  foreach move $::port_moves {
-    lassign $move inst_name pin_name old_net new_net register
-    if {![dict exists $offsets_before $register] || ![dict exists $after $register]} continue
-    set before_offset [dict get $offsets_before $register]
-    set after_offset [dict get $after $register]
-    if {abs($after_offset) <= abs($before_offset)} {
-      puts "repair: move of $inst_name/$pin_name kept, $register [format %.3f $before_offset] to [format %.3f $after_offset] ns"
-      continue
-    }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    $iterm disconnect
-    $iterm connect [$block findNet $old_net]
-    puts "repair: move of $inst_name/$pin_name taken back, $register [format %.3f $before_offset] to [format %.3f $after_offset] ns"
-    incr undone
-  }
-  set ::port_moves {}
-  return $undone
-}
-
-# Return the port registers' offsets from their clock's mean, the larger of the two corners
-proc port_register_offsets {} {
-  set names [port_register_pins]
-  set offsets {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    foreach corner {slow fast} {
-      set mean [mean_clock_arrival $clock $corner]
-      dict for {pin corners} $pins {
-        set name [get_full_name $pin]
-        if {![dict exists $names $name] || ![dict exists $corners $corner]} continue
-        set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
-        if {![dict exists $offsets $name] || abs($offset) > abs([dict get $offsets $name])} {
-          dict set offsets $name $offset
-        }
-      }
-    }
-  }
-  return $offsets
 }
 
 # Count the port registers outside the target of their clock's mean, either way
@@ -724,13 +674,15 @@ proc memory_clock_leads {} {
   return $leads
 }
 
-# Count the memory clock pins whose lead is beyond the tolerance of the planned lead
-proc memory_leads_outside {} {
+# Count the memory clock pins whose lead is beyond the tolerance of the planned lead, or
+# only those that lead by too much, which a delay can mend
+proc memory_leads_outside {{early_only 0}} {
   set outside 0
   foreach entry [memory_clock_leads] {
     lassign $entry name clock lead
     puts "repair: $name ($clock) leads its registers by [format %.3f $lead] ns"
-    if {abs($lead - $::memory_clock_lead) > $::route_memory_lead_tolerance} {
+    set off [expr {$early_only ? $lead - $::memory_clock_lead : abs($lead - $::memory_clock_lead)}]
+    if {$off > $::route_memory_lead_tolerance} {
       incr outside
     }
   }
