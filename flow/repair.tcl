@@ -67,24 +67,30 @@ for {set round 0} {$round < $repair_stage_rounds} {incr round} {
 }
 write_db $out_dir/repair_timing.odb
 
-# Antennas to the margin, kept only if timing and the limits still hold after them. The
-# nets are routed again in full, and in this session they can come back much longer: in
-# two tries on run 15's routed database, 69 and 70 nets took setup to -0.735 and -0.116 ns
+# Antennas to the margin, with a resizing round after each repair to recover what the
+# rerouted nets cost, kept only if timing and the limits hold at the end. The nets are
+# routed again in full, and in this session they can come back much longer: in two tries
+# on run 15's routed database, 69 and 70 nets took setup to -0.735 and -0.116 ns
 # (u_vectoring.stage0_read_data[53], a net from its flop to a scan input 537 um away).
-set antenna_nets [repair_antennas_to_margin antennas $route_antenna_rounds]
 set kept 1
-if {$antenna_nets > 0} {
-  lassign [read_routed_slack antennas] antenna_setup antenna_hold
+for {set round 0} {$round < $repair_stage_rounds} {incr round} {
+  if {[repair_antennas_to_margin antennas_$round $route_antenna_rounds] == 0} break
+  set extraction antennas_$round
+  lassign [read_routed_slack $extraction] setup_slack hold_slack
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$antenna_setup < 0 || $antenna_hold < 0 || $electrical > 0} {
-    puts "repair: antenna repair to the margin taken back: setup [format %.3f $antenna_setup] ns, hold [format %.3f $antenna_hold] ns, $electrical slew and capacitance violations"
-    set kept 0
-  }
+  puts "repair: antenna round $round, setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $electrical slew and capacitance violations"
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} continue
+  resize_routed_round $extraction delay_early_memory_clocks
+  repair_routed_antennas $route_antenna_rounds
+  set extraction recovery_$round
+  lassign [read_routed_slack $extraction] setup_slack hold_slack
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-if {$kept} {
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  puts "repair: antenna repair to the margin taken back: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $electrical slew and capacitance violations"
+  file copy -force $out_dir/repair_timing.odb $out_dir/repair.odb
+} else {
   memory_leads_outside
   write_db $out_dir/repair.odb
-} else {
-  file copy -force $out_dir/repair_timing.odb $out_dir/repair.odb
 }
 puts "repair: wrote $out_dir/repair.odb"
