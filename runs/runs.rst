@@ -227,7 +227,18 @@ fast corner. Each run that decided something has a record beside this table.
      - 79,173
      - 1,206,072
      - r15_resize_only_repair.rst
+   * - 16
+     - 8d17eac (repair stage), from run 15's routed database
+     - GDS and views; whole sign-off passes
+     - +0.178 (extraction); sign-off +0.283 (all clocks, slow corner)
+     - 0.00
+     - +0.001 (extraction); sign-off +0.022
+     - 0
+     - 0 (router); antenna pass
+     - 79,207
+     - 1,206,570
+     - r16_memory_clock_lead.rst
 
-runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 15's
-figures: its final database after the repair stage's ECO, signed off whole with
-`signoff run signoff/fpe.toml -j 5 --record` (SIGNOFF PASS; runs/r15_resize_only_repair.rst).
+runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 16's
+figures: its final database, signed off whole with
+`signoff run signoff/fpe.toml -j 5 --record` (SIGNOFF PASS; runs/r16_memory_clock_lead.rst).
