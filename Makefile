@@ -18,7 +18,7 @@ LAYOUT_CONFIG := $(CONFIG) flow/layout_config.tcl
 RTL := $(wildcard rtl/*.sv)
 
 .PHONY: synth floorplan scan pdn global_place stitch place report check-floorplan test-check-floorplan ci-place clean-flow \
-  cts global_route route repair finish gds views final-report signoff
+  cts global_route route repair antennas finish gds views final-report signoff
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -31,6 +31,7 @@ cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
 repair: $(FLOW)/repair.odb
+antennas: $(FLOW)/antennas.odb
 finish: $(FLOW)/final.odb
 
 # Input sums
@@ -86,6 +87,7 @@ $(SUMS)/route.odb.sum: flow/route.tcl flow/macro_diodes.tcl flow/route_config.tc
 endif
 
 $(SUMS)/repair.odb.sum: flow/repair.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl $(FLOW)/route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
+$(SUMS)/antennas.odb.sum: flow/antennas.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl $(FLOW)/repair.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 
 $(FLOW)/%.odb: $(SUMS)/%.odb.sum
 	mkdir -p $(LOGS)
@@ -93,7 +95,7 @@ $(FLOW)/%.odb: $(SUMS)/%.odb.sum
 	cat $(LOGS)/$*.time
 
 # Fill, final database and DEF
-$(SUMS)/final.odb.sum: flow/finish.tcl $(FLOW)/repair.odb $(LAYOUT_CONFIG)
+$(SUMS)/final.odb.sum: flow/finish.tcl $(FLOW)/antennas.odb $(LAYOUT_CONFIG)
 $(FLOW)/final.odb: $(SUMS)/final.odb.sum
 	mkdir -p $(LOGS)
 	/usr/bin/time -f 'finish %e s' -o $(LOGS)/finish.time $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep -E '^finish:|ERROR'

@@ -4,7 +4,7 @@ source flow/config.tcl
 source flow/layout_config.tcl
 set_thread_count $threads
 source flow/libraries.tcl
-read_db $out_dir/repair.odb
+read_db $out_dir/antennas.odb
 set block [ord::get_db_block]
 
 # Fill the empty sites with plain fill cells. Decap cells are left out because they break

@@ -8,9 +8,8 @@
 # on them are routed again, globally and in detail. A trial on run 15's routed database
 # (one buffer after hold39300, three nets) routed clean in 9 minutes at 3 threads, with 82
 # violations after the router's first pass. Memory clocks that lead their registers by too
-# much get delay buffers in the resizing round. Antennas are then repaired to a margin on
-# the cumulative ratios, where timing allows. It reports the slack and clock figures and
-# writes the database that the fill stage takes.
+# much get delay buffers in the resizing round. It reports the slack and clock figures and
+# writes the database that the antenna stage (flow/antennas.tcl) takes.
 
 source flow/config.tcl
 source flow/layout_config.tcl
@@ -65,32 +64,7 @@ for {set round 0} {$round < $repair_stage_rounds} {incr round} {
   set extraction repair_$round
   lassign [read_routed_slack $extraction] setup_slack hold_slack
 }
-write_db $out_dir/repair_timing.odb
+memory_leads_outside
 
-# Antennas to the margin, with a resizing round after each repair to recover what the
-# rerouted nets cost, kept only if timing and the limits hold at the end. The nets are
-# routed again in full, and in this session they can come back much longer: in two tries
-# on run 15's routed database, 69 and 70 nets took setup to -0.735 and -0.116 ns
-# (u_vectoring.stage0_read_data[53], a net from its flop to a scan input 537 um away).
-set kept 1
-for {set round 0} {$round < $repair_stage_rounds} {incr round} {
-  if {[repair_antennas_to_margin antennas_$round $route_antenna_rounds] == 0} break
-  set extraction antennas_$round
-  lassign [read_routed_slack $extraction] setup_slack hold_slack
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "repair: antenna round $round, setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $electrical slew and capacitance violations"
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} continue
-  resize_routed_round $extraction delay_early_memory_clocks
-  repair_routed_antennas $route_antenna_rounds
-  set extraction recovery_$round
-  lassign [read_routed_slack $extraction] setup_slack hold_slack
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
-  puts "repair: antenna repair to the margin taken back: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $electrical slew and capacitance violations"
-  file copy -force $out_dir/repair_timing.odb $out_dir/repair.odb
-} else {
-  memory_leads_outside
-  write_db $out_dir/repair.odb
-}
+write_db $out_dir/repair.odb
 puts "repair: wrote $out_dir/repair.odb"
