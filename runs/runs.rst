@@ -238,7 +238,18 @@ fast corner. Each run that decided something has a record beside this table.
      - 79,207
      - 1,206,570
      - r16_memory_clock_lead.rst
+   * - 17
+     - 8d17eac (repair stage, same database as run 16), 50677a4 (antenna stage), from run 15's routed database
+     - GDS and views; whole sign-off passes
+     - +0.157 (extraction); sign-off +0.274 (all clocks, slow corner)
+     - 0.00
+     - +0.001 (extraction); sign-off +0.022
+     - 0
+     - 0 (router); antenna pass; own strict antenna check 18 markers at one place
+     - 79,298
+     - 1,207,080
+     - r17_antenna_stage.rst
 
-runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 16's
+runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 17's
 figures: its final database, signed off whole with
-`signoff run signoff/fpe.toml -j 5 --record` (SIGNOFF PASS; runs/r16_memory_clock_lead.rst).
+`signoff run signoff/fpe.toml -j 5 --record` (SIGNOFF PASS; runs/r17_antenna_stage.rst).

@@ -7,17 +7,19 @@ SRAM, solves for the coefficients in a short floating format and sends them over
 valid/ready port. It is one flat block on IHP SG13G2 at 118 MHz with six two-port
 SRAMs, an AXI4-Lite register port and three clocks.
 
-![routed layout](runs/r16_routed.png)
+![routed layout](runs/r17_routed.png)
 
 ## Targets and measured results
 
 Figures are from the runs named (runs/runs.rst) and from the commits that a row names.
 The block is signed off: the whole sign-off command (`signoff run signoff/fpe.toml`) ended
-SIGNOFF PASS on run 16's final database (29 checks passed; runs/signoff.csv). Run 16
-(runs/r16_memory_clock_lead.rst) is run 15's routed database taken through the repair
-stage of commit 8d17eac, which delayed the clocks of three SRAMs that led their registers
-by more than 0.75 ns and repaired the hold that this cost. The kit-update ECO is not
-signed off (below). The RTL is frozen at commit 758c321.
+SIGNOFF PASS on run 17's final database (29 checks passed; runs/signoff.csv). Run 17 is
+run 15's routed database taken through the repair stage of commit 8d17eac, which delayed
+the clocks of three SRAMs that led their registers by more than 0.75 ns and repaired the
+hold that this cost (run 16, runs/r16_memory_clock_lead.rst, also signed off whole), and
+then through the antenna stage of commit 50677a4, which repairs antennas to 90% of the
+kit's cumulative limits (runs/r17_antenna_stage.rst). The kit-update ECO is not signed
+off (below). The RTL is frozen at commit 758c321.
 
 Earlier runs: run 11 took the frozen RTL to its final database, GDS and hand-off views,
 and the whole sign-off command ran on it (commit 9a78721). Run 14
@@ -27,8 +29,8 @@ routing, and port register clocks moved on the route stage's own global routes. 
 (runs/r15_resize_only_repair.rst) took run 14's global-route database through the route
 stage of commits c8182a4 and ddcbf5b: diodes at the SRAM pins, antenna repair before the
 extraction, and a repair after detailed routing that only resizes cells. Run 15's
-routed database is run 16's start, so the figures of the stages before the repair stage
-are run 14's and run 15's. Figures below name the run and commit they come from.
+routed database is the start of runs 16 and 17, so the figures of the stages before the
+repair stage are run 14's and run 15's. Figures below name the run and commit they come from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,24 +39,24 @@ are run 14's and run 15's. Figures below name the run and commit they come from.
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | scripts/check_targets.tcl, run 11 |
 | clk_core setup after the clock tree (slow corner) | met, within about 5% before routing | -0.096 ns, hold met at both corners | run 14, commit cf61fcd (run 11: -0.105 ns) |
 | clk_core setup at global routing, after repair | within about 5% | +0.204 ns, hold +0.075 ns, TNS 0, no overflow | run 14, global-route stage of commit cf61fcd (run 12: -0.001 ns, hold -0.340 ns) |
-| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | met: +0.283 ns (clk_cap input port cap_data[27]; clk_core register to register +0.43 ns), every endpoint, both modes; under the 0.4 ns reserve | run 16, whole sign-off (run 15 the same) |
-| Extractions after detailed routing | (no target) | run 15's route stage: after the antenna rounds setup -0.247 ns, hold -0.020 ns; after one resize-only round +0.178 and +0.051 ns. Run 16's repair stage: three rounds (34 cells added: 6 memory clock delay buffers, one buffer after a hold cell over its capacitance limit and 27 hold delay cells; 246 nets routed again), setup +0.178 ns, hold +0.001 ns | runs 15 and 16 |
-| Hold after routing, extracted | met at every corner | met at every corner, both modes, +0.022 ns at the fast corner at g_cell[1].u_rot.u_factor.u_macro/B_DIN[31], whose clock is now later (run 15: +0.084 ns) | run 16 |
-| Slew and capacitance | within Liberty and SDC limits | within at every corner in both modes (worst 296.6 fF against 300); clock slew 108.7 ps against 150 | run 16 |
-| Port registers against the mean clock arrival | within 0.5 ns | within: sign-off's clocks check passes, 22 of 22 (clk_core 0.418, clk_cap 0.238, clk_axi 0.060 ns at the slow corner) | run 16 |
-| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.286 to 0.748 ns on all 12 SRAM clock pins (run 15: 0.288 to 0.896 ns, 5 pins over 0.75) | scripts/check_targets.tcl, run 16 |
-| Detailed routing and DRC | clean | clean: router 0, sign-off routing and antenna checks, and the kit's DRC deck, 3 of 3, 862 rules (density not checked by the command) | run 16, whole sign-off |
+| Setup after routing, extracted (slow corner) | met, with about 0.4 ns reserve for the kit update | met: +0.274 ns (clk_core, u_regressor.landing_bank[2] to row_x[18]; clk_cap +0.278 ns), every endpoint, both modes; under the 0.4 ns reserve (run 16: +0.283 ns) | run 17, whole sign-off |
+| Extractions after detailed routing | (no target) | run 15's route stage: after the antenna rounds setup -0.247 ns, hold -0.020 ns; after one resize-only round +0.178 and +0.051 ns. Repair stage (runs 16 and 17): three rounds (34 cells added: 6 memory clock delay buffers, one buffer after a hold cell over its capacitance limit and 27 hold delay cells; 246 nets routed again), +0.178 and +0.001 ns. Antenna stage (run 17): 72 nets repaired, -0.919 ns with 28 slew and capacitance misses, then 8 drivers resized, +0.157 and +0.001 ns | runs 15 to 17 |
+| Hold after routing, extracted | met at every corner | met at every corner, both modes, +0.022 ns at the fast corner at g_cell[1].u_rot.u_factor.u_macro/B_DIN[31], whose clock is now later (run 15: +0.084 ns) | run 17 (run 16 the same) |
+| Slew and capacitance | within Liberty and SDC limits | within at every corner in both modes (worst 296.8 fF against 300); clock slew 108.9 ps against 150 | run 17 |
+| Port registers against the mean clock arrival | within 0.5 ns | within: sign-off's clocks check passes, 22 of 22 (clk_core 0.420, clk_cap 0.237, clk_axi 0.060 ns at the slow corner) | run 17 |
+| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.290 to 0.745 ns on all 12 SRAM clock pins (run 16: 0.286 to 0.748 ns; run 15: 0.288 to 0.896 ns, 5 pins over 0.75) | scripts/check_targets.tcl, run 17 |
+| Detailed routing and DRC | clean | clean: router 0, sign-off routing and antenna checks, and the kit's DRC deck, 3 of 3, 862 rules (density not checked by the command) | run 17, whole sign-off |
 | Kit-update loss | inside the reserve | 0.59 ns on the worst path (-2.691 against -2.104 ns), ECO routed in full, without post-route repair | run 13 (runs/r13_eco_on_run11.rst) |
-| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 79,207 in the final database without fill | run 16, `signoff` size |
-| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.6% final | run 16 |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | run 16's whole sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | run 16's whole sign-off |
-| Crossings, structure, equivalence | pass | pass on the final database | runs 11, 12, 14, 15 and 16 |
-| Gate-level bench | pass | 22 of 22 | run 16's whole sign-off |
-| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 13 targets, clock skew clk_core 1.17, clk_cap 0.60, clk_axi 0.10 ns) | `make own-checks`, run 16 |
-| Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 148 markers (run 15: 128 at 13 places, cumulative ratios 200.1 to 217.2; none at an SRAM pin) | `make antenna-strict`, run 16 |
+| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized logic cells, 79,298 in the final database without fill | run 17, `signoff` size |
+| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.6% final | run 17 |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | run 17's whole sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | run 17's whole sign-off |
+| Crossings, structure, equivalence | pass | pass on the final database | runs 11, 12 and 14 to 17 |
+| Gate-level bench | pass | 22 of 22 | run 17's whole sign-off |
+| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; four-state on RTL and netlist; 13 targets, clock skew clk_core 1.17, clk_cap 0.60, clk_axi 0.10 ns) | `make own-checks`, run 17 |
+| Antennas by layer, kit deck with diodes counted (own check) | clean | fails: 18 markers, all at one place, place22667/A (cumulative ratio 217.2 in the deck, 106.7 in OpenROAD); run 16: 148 markers, run 15: 128 at 13 places | `make antenna-strict`, run 17 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | model/accuracy.txt |
-| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11 to 16 (102.2 mW in run 16, IR 0.08%); LVS 11 of 11 (SRAMs as black boxes) | runs 11 to 16 |
+| Power, IR drop, LVS | within 2% per rail; clean | power and IR pass on runs 11 to 17 (102.3 mW in run 17, IR 0.08%); LVS 11 of 11 (SRAMs as black boxes) | runs 11 to 17 |
 
 ## Status
 
@@ -64,7 +66,7 @@ rotation cells; full RTL at two rotation cells, frozen; self-checking testbench
 (eleven runs, every coefficient bit-exact against the model); constraints by mode;
 flow from synthesis through detailed routing with 16 scan chains, antenna repair, fill,
 GDS and hand-off views; sign-off of the block: the whole sign-off command passes on run
-16's final database (SIGNOFF PASS, 29 checks, runs/signoff.csv), with setup and hold after
+17's final database (SIGNOFF PASS, 29 checks, runs/signoff.csv), with setup and hold after
 routing met at every corner in both modes, the port register window, clock slew, the
 electrical limits, DRC, LVS, power, IR, crossings, equivalence, bench, coverage,
 mutants and gate-level simulation; the SRAM clocks within 0.25 ns of the planned 0.5 ns
@@ -74,13 +76,13 @@ measure, and the kit's antenna deck with diodes counted by layer); CI.
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- Setup's +0.283 ns at sign-off is under the 0.4 ns that the plan keeps for the kit
+- Setup's +0.274 ns at sign-off is under the 0.4 ns that the plan keeps for the kit
   update.
-- Hold at sign-off is +0.022 ns, at a B data input of a rotation SRAM whose clock run 16
-  delayed. The repair stage's hold repair aims at 0.05 ns on its own estimate.
+- Hold at sign-off is +0.022 ns, at a B data input of a rotation SRAM whose clock the repair
+  stage delayed. The repair stage's hold repair aims at 0.05 ns on its own estimate.
 - The SRAM clock leads pass with little to spare: u_cap_fwd1.u_macro/B_CLK leads by
-  0.748 ns against the 0.75 ns bound, and u_cap_obs1.u_macro/A_CLK by 0.286 ns against
-  0.25 ns. A memory clock that comes too late is only reported; its tap would have to move
+  0.745 ns against the 0.75 ns bound, and u_cap_obs1.u_macro/A_CLK by 0.290 ns against
+  0.25 ns (run 17). A memory clock that comes too late is only reported; its tap would have to move
   up the tree. The tree stage still taps on the placement estimate, and routing moved the
   leads by up to 0.4 ns, so a rebuild relies on the repair stage's delays.
 - The antenna margin of 30% before detailed routing did not reduce the repair after it:
@@ -91,21 +93,18 @@ Open (signoff/pending lists each sign-off miss with its figure):
   u_capture.beat_data[24] was extracted 0.24 ns after the mean in run 14's first routing,
   and a new global routing of the same repaired database put it 0.70 ns after. The route
   stage therefore moves port registers on its own global routes, just before detailed
-  routing, and again in the resize-only round after it (run 16: clk_core 0.418 ns and
-  clk_cap 0.238 ns from the mean).
+  routing, and again in the resize-only round after it (run 17: clk_core 0.420 ns and
+  clk_cap 0.237 ns from the mean).
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
   Run 12 is otherwise clean in the deck.
-- Antennas: none for sign-off in runs 12 and 14 to 16 after the repair rounds (run 11: 5
-  nets), but the own antenna check (the kit's deck with diodes counted by layer) fails:
-  148 markers on run 16's GDS, 128 at 13 places on run 15's, none at an SRAM pin. On run
-  15 the cumulative ratios were 200.1 to 217.2 in the deck, on nets that OpenROAD reads
-  just under its limit (hold37661/A, Metal2: 197.37 against 200). The repair stage now
-  lowers the cumulative limits to 90% in its session and repairs to them (71 nets on run
-  16), but rerouting those nets in a new session cost setup (-0.062 ns and 20 slew and
-  capacitance misses in run 16), so the repair was taken back. Commit b71f0d0 adds a
-  resizing round after it; a trial on run 16's database at 6 threads ended at +0.157 ns
-  with no miss. Run 17 takes the repair stage of that commit through the flow.
+- Antennas: none for sign-off in runs 12 and 14 to 17 after the repair rounds (run 11: 5
+  nets), but the own antenna check (the kit's deck with diodes counted by layer) fails on
+  run 17 with 18 markers, all at one place: the input of place22667 (sg13g2_buf_4), with
+  a cumulative ratio of 217.2 in the deck where OpenROAD reads 106.7 on the same wire. The
+  deck counts about half of the gate area that the cell's LEF gives (0.3146 um2), so no
+  margin on OpenROAD's ratio reaches it; a diode on that net by hand would. The antenna
+  stage took the check from 148 markers (run 16) to these 18.
 - The kit-update ECO is not signed off (signoff/pending keeps run 13's rows for
   signoff/fpe_eco.toml). On run 15's final database a first try stopped with EST-0104 in
   its first repair at global routing, and a second and a third reached detailed routing
@@ -132,7 +131,7 @@ Open (signoff/pending lists each sign-off miss with its figure):
 Run 15's route stage ran with flow/route_repair.tcl as of commit ddcbf5b. Commit e46bb70
 added the buffer after a strongest-drive cell over its capacitance limit, which the route
 stage of a rebuild from this checkout applies itself; the repair stage applied it to runs
-15 and 16. A rebuild has not been run, so its figures are not known.
+15 to 17. A rebuild has not been run, so its figures are not known.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
