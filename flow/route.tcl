@@ -83,15 +83,17 @@ report_clock_figures route_global_repaired
 # apart; and a repair after the moves in the same session stopped with EST-0104. Only
 # registers beyond 0.45 ns move (runs/r14_clock_gates_and_margins.rst). The memory clock
 # delays are trimmed on the same estimate, because the repair rounds above moved SRAM clock
-# pins by up to 0.9 ns in run 19's global-route stage.
+# pins by up to 0.9 ns in run 19's global-route stage. The trims go before the late port
+# registers' moves: those reconnect pins in the database, which leaves the estimator's
+# parasitics invalid, and insert_buffer after them stopped with EST-0104 (run 19).
 set clock_cells [memory_clock_names]
 global_route -start_incremental
 detailed_placement
 delay_early_port_registers $route_port_skew_target
 split_slow_clock_nets $global_clock_split_slew
-advance_late_port_registers $route_port_skew_target
 advance_late_memory_clocks
 delay_early_memory_clocks
+advance_late_port_registers $route_port_skew_target
 legalize_with_clocks_held $clock_cells
 global_route -end_incremental -congestion_report_file $reports/route_congestion_clocks.rpt
 global_connect
