@@ -75,15 +75,12 @@ for {set round 0} {$round < $global_repair_rounds} {incr round} {
 }
 report_clock_figures route_global_repaired
 
-# Bring port register clocks into sign-off's window and split slow register clock nets on
-# this estimate, after the last repair. Run 14's first extraction was met but for port
-# registers of clk_core and clk_cap 0.57 and 0.60 ns after their clock's mean. Moves after
-# detailed routing put up to 30 register clock pins on one net; moves judged on one global
-# routing and routed after another did not hold, since the clk_cap trees came out 0.3 ns
-# apart; and a repair after the moves in the same session stopped with EST-0104. Only
-# registers beyond 0.45 ns move (runs/r14_clock_gates_and_margins.rst). The memory clock
-# delays are trimmed on the same estimate, because the repair rounds above moved SRAM clock
-# pins by up to 0.9 ns in run 19's global-route stage.
+# Delay early port registers, split slow register clock nets and trim the memory clock
+# delays on this estimate, after the last repair. Run 14's first extraction was met but for
+# port registers of clk_core and clk_cap 0.57 and 0.60 ns after their clock's mean
+# (runs/r14_clock_gates_and_margins.rst), and the repair rounds above moved SRAM clock pins
+# by up to 0.9 ns in run 19's global-route stage. Only port registers beyond 0.45 ns are
+# delayed.
 set clock_cells [memory_clock_names]
 global_route -start_incremental
 detailed_placement
@@ -96,69 +93,12 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 global_connect
 estimate_parasitics -global_routing
 
-# The late port registers move up their tree in a global routing of their own, and the moves
-# are taken back unless they help. They reconnect pins in the database, which leaves the
-# estimator's parasitics invalid until the next estimate, so that insert_buffer after them
-# stopped with EST-0104 (run 19). In run 19 the moves made a clk_cap split buffer's group
-# 0.58 ns later instead of earlier, on a new wire to the net one level up, and took clk_cap's
-# spread from 0.78 to 1.34 ns and its hold to -0.41 ns.
-proc worst_port_register_offset {} {
-  set names [port_register_pins]
-  set worst 0.0
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    foreach corner {slow fast} {
-      set mean [mean_clock_arrival $clock $corner]
-      dict for {pin corners} $pins {
-        if {![dict exists $names [get_full_name $pin]] || ![dict exists $corners $corner]} continue
-        set worst [expr {max($worst, abs([sta::time_sta_ui [dict get $corners $corner]] - $mean))}]
-      }
-    }
-  }
-  return $worst
-}
-proc input_connections {} {
-  set connections {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set connections [$inst getName]/[[$iterm getMTerm] getName] [list $iterm $net]
-      }
-    }
-  }
-  return $connections
-}
-set offset_before [worst_port_register_offset]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set connections [input_connections]
-global_route -start_incremental
-set moves [advance_late_port_registers $route_port_skew_target]
-global_route -end_incremental
-global_connect
-estimate_parasitics -global_routing
-if {$moves > 0} {
-  set offset_after [worst_port_register_offset]
-  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts "route: $moves late port register moves, worst port register offset [format %.3f $offset_before] to [format %.3f $offset_after] ns, worst hold [format %.3f $hold_before] to [format %.3f $hold_after] ns"
-  if {$offset_after > $offset_before || $hold_after < min($hold_before, $route_hold_floor)} {
-    set reverted 0
-    global_route -start_incremental
-    dict for {name entry} [input_connections] {
-      if {![dict exists $connections $name]} continue
-      lassign [dict get $connections $name] iterm old_net
-      if {[lindex $entry 1] ne $old_net} {
-        $iterm disconnect
-        $iterm connect $old_net
-        incr reverted
-      }
-    }
-    global_route -end_incremental
-    global_connect
-    estimate_parasitics -global_routing
-    puts "route: $reverted pin moves taken back, worst port register offset [format %.3f [worst_port_register_offset]] ns, worst hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
-  }
-}
+# Late port registers are not moved here. In run 19 the moves up the clk_cap tree were
+# routed by incremental global routing, which detoured the reconnected tree nets: the worst
+# port register went from 0.480 to 1.060 ns off its clock's mean and hold to -0.409 ns, and
+# reconnecting the pins as they were left 0.916 and -0.238 ns. The global-route stage's
+# figures had every port register within 0.48 ns; the repair stage moves those that an
+# extraction puts outside sign-off's window.
 report_clock_figures route_global_clocks
 
 # Stop before detailed routing when setup misses by more than 10% of the core period.
