@@ -62,10 +62,24 @@ Stages
      - 2,214 s
      - written; setup +0.288 ns, hold +0.095 ns, every SRAM lead and port register in
        bounds
-   * - route
+   * - route, second try
      - c2a00ec
-     - started at 03:32 UTC on 27 December
-     -
+     - 19 minutes, failed
+     - stopped with EST-0104 (inconsistent parasitics state) at the first SRAM clock delay
+       buffer after its repair rounds; see below
+   * - route, third try
+     - 28d314d
+     - 27 minutes, stopped in detailed routing
+     - SRAM clock trims moved ahead of the late port register moves; the moves made
+       clk_cap's hold -0.409 ns at global routing; see below
+   * - route, fourth try
+     - d00e266
+     - 27 minutes, stopped in detailed routing
+     - the moves taken back when worse; hold still -0.238 ns; see below
+   * - route, fifth try
+     - 58baf98
+     - started at 06:08 UTC on 27 December
+     - no late port register moves in the route stage
 
 Tree stage (slow corner, placement estimate)::
 
@@ -170,6 +184,49 @@ The fourth global routing, with SRAM pins left out of the split, after its three
    * - hold cells inserted at global routing
      - not counted
      - 543 (401 and 142 in two rounds)
+
+Route stage
+-----------
+
+The route stage routes the repaired design globally again, repairs where that routing
+misses the global-route stage's margins, then trims the SRAM clock delays and moves late
+port registers before detailed routing. Its repair rounds gave the same figures in every
+try (setup -0.402 and hold -0.266 ns before, +0.300 and +0.100 ns after the second round).
+
+The second try stopped after those rounds::
+
+    repair: late port registers, round 1, 1 moves, 0 left at the fanout limit
+    repair: 0 memory clock delay buffers removed
+    [ERROR EST-0104] inconsistent parasitics state
+
+The late port register moves reconnect clock pins in the database, outside any repair
+command, and leave the estimator's parasitics of those nets invalid. The next
+insert_buffer, for an SRAM clock delay, refuses to start in that state. Commit 28d314d
+trims the SRAM clock delays before the moves.
+
+The third try passed that point and reached detailed routing with these figures::
+
+    repair: u_cap_obs0.u_macro/A_CLK delayed by u_cap_obs0_u_macro_clk_cap_delay_1, lead 0.593 ns
+    repair: clock_split_cts_15036843 for u_capture.beat_data[25]$_DFF_P_/CLK from clknet_3_2_0_clk_cap_regs to clknet_2_1_0_clk_cap_regs
+    route_global_clocks: slow clk_cap mean_arrival 1.724 register_spread 1.344
+    route_global_clocks: fast clk_cap hold_slack -0.409
+    route_global_clocks: slow clk_cap port_register_offset 1.060 OUTSIDE 0.500 u_capture.beat_data[25]$_DFF_P_/CLK
+
+u_capture.beat_data[25] was 0.479 ns after clk_cap's mean before the moves, beyond the
+route stage's target of 0.45 ns, and 1.060 ns after them: the split buffer above it,
+moved one level up the tree, came out 0.58 ns later instead of earlier. The run was
+stopped in detailed routing. Commit d00e266 moved the port registers in a global routing
+of their own and put the pins back when the figures got worse. The fourth try::
+
+    route: 3 late port register moves, worst port register offset 0.480 to 1.060 ns, worst hold 0.099 to -0.409 ns
+    route: 3 pin moves taken back, worst port register offset 0.916 ns, worst hold -0.238 ns
+
+With the pins back on their nets the figures did not come back, so the loss is in how the
+incremental global routing routes the reconnected tree nets, not in the new connections.
+This is the detour of the changed nets seen in the ECO trial (runs/r20_eco_incremental_trial.rst).
+The run was stopped in detailed routing, and commit 58baf98 leaves the late port register
+moves out of the route stage. The repair stage still moves a port register that an
+extraction puts outside sign-off's window.
 
 Not yet run: detailed routing, the repair and antenna stages, fill, views, the sign-off
 command and the own checks on this build.
