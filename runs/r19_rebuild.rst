@@ -77,9 +77,10 @@ Stages
      - 27 minutes, stopped in detailed routing
      - the moves taken back when worse; hold still -0.238 ns; see below
    * - route, fifth try
-     - 58baf98
-     - started at 06:08 UTC on 27 December
-     - no late port register moves in the route stage
+     - 58baf98 (repair stage from ea0fa2a)
+     - started at 06:08 UTC on 27 December at 11 threads; first detailed routing about
+       95 minutes
+     - no late port register moves before detailed routing; figures below
 
 Tree stage (slow corner, placement estimate)::
 
@@ -228,5 +229,43 @@ The run was stopped in detailed routing, and commit 58baf98 leaves the late port
 moves out of the route stage. The repair stage still moves a port register that an
 extraction puts outside sign-off's window.
 
-Not yet run: detailed routing, the repair and antenna stages, fill, views, the sign-off
-command and the own checks on this build.
+The fifth try, without the moves, went into detailed routing with every figure of the
+global-route stage kept::
+
+    repair: u_cap_obs0.u_macro/A_CLK delayed by u_cap_obs0_u_macro_clk_cap_delay_1, lead 0.593 ns
+    route_global_clocks: slow clk_cap mean_arrival 1.684 register_spread 0.782
+    route_global_clocks: tns_hold 0.000
+    route_global_clocks: slow clk_cap port_register_offset 0.480 within 0.500 u_capture.beat_data[24]$_DFF_P_/CLK
+    route: worst setup 0.300 ns before detailed routing
+
+The stages through global routing ran at 10 threads and the route stage from the fifth
+try on at 11, so a clean rebuild at one thread count is not bound to give the same
+database to the last digit.
+
+Detailed routing ended with 0 violations and 6.17 m of wire. Three antenna rounds left 2
+violations at the kit's limits (389, 29 and 3 nets over 90% of the limit). The
+extractions in the same session, slow corner unless named::
+
+    repair: route_extracted_0 on extraction, worst setup 0.189 ns, worst hold -0.167 ns
+    route: route_extracted_0, 2 port register clocks beyond 0.45 ns, 58 slew, capacitance and fanout violations
+    repair: route_extracted_0 buffer electrical_route_extracted_0_1 for u_cap_obs1.u_macro/B_CLK
+    repair: clock_split_global_238076 for u_capture.beat_data[24]$_DFF_P_/CLK from clknet_3_1_0_clk_cap_regs to clknet_2_0_0_clk_cap_regs
+    repair: 70 changed cells legalized, 78121 locked, largest move 249.43 um (hold39369)
+    repair: route_extracted_1 on extraction, worst setup 0.200 ns, worst hold 0.038 ns
+    route_extracted_1: slow clk_core mean_arrival 2.769 register_spread 0.832
+    route_extracted_1: slow clk_cap mean_arrival 1.587 register_spread 0.758
+    route_extracted_1: slow clk_cap port_register_offset 0.409 within 0.500 u_capture.beat_data[25]$_DFF_P_/CLK
+    route_extracted_1: slow clk_core memory_lead 0.201 u_cap_obs1.u_macro/B_CLK
+    route: route_extracted_1, 0 port register clocks beyond 0.45 ns, 41 slew, capacitance and fanout violations
+
+After routing in detail, the move of one split buffer up the clk_cap tree helped (0.450
+to 0.409 ns). The first round's electrical repair put a buffer in front of u_cap_obs1's
+B_CLK, whose tap wire was over the slew limit, and that pin's lead fell from 0.467 to
+0.201 ns, under the bound of 0.25 ns. Only early memory clock pins were mended after
+routing. Commit ea0fa2a lets the repair stage take delay buffers out of a late pin's own
+tap chain (u_cap_obs1 B_CLK has six); it was committed while the route stage ran, which
+does not read it. A hold cell moved 249 um in the first round's legalization; its effect
+was not read.
+
+Not yet run when this was written: the route stage's second round, the repair and antenna
+stages, fill, views, the sign-off command and the own checks on this build.
