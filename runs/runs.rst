@@ -261,13 +261,13 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - r18_tree_balance.rst
    * - 19
-     - b42c905 to c2a00ec, rebuild from a clean clone at 10 threads
-     - global routing written (c2a00ec); route stage started
-     - -0.025 TNS after the tree; +0.288 at global routing after repair
-     - 0.00 at global routing
-     - +0.095 at global routing after repair
+     - b42c905 to 58baf98, rebuild from a clean clone at 10 threads (11 from the route stage)
+     - routed in detail (58baf98); route stage's last round, repair and later stages not run
+     - +0.288 at global routing after repair; +0.200 at the route stage's second extraction
+     - 0.00
+     - +0.038 at the route stage's second extraction
      - 0
-     - not routed yet
+     - 0 (router), before the last round
      - not read
      - not read
      - r19_rebuild.rst

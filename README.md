@@ -65,15 +65,20 @@ coverage, about 8 minutes on a clean clone (453 s measured at reduced thread cou
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- The rebuild from a clean checkout (run 19) has not finished. Run 17's database was made
-  by later stages on run 15's routed database, so the signed-off figures above do not yet
-  come from one build of the committed flow. The flow now sets each margin at its stage:
-  the tree stage balances the trees (clk_core's spread at the tree from 1.074 to 0.467 ns)
-  and sets the SRAM leads, the route stage takes the antenna margin on the cumulative
-  ratios, and hold after routing is repaired under 0.05 ns to 0.08 ns. Run 19's global
-  routing (commit c2a00ec) ended with setup +0.288 ns, hold +0.095 ns, all 12 SRAM clock
-  leads within 0.392 to 0.728 ns and the port registers within 0.317 ns. Its detailed
-  routing and later stages have not run to the end yet.
+- The rebuild from a clean checkout (run 19, runs/r19_rebuild.rst) has not finished. Run
+  17's database was made by later stages on run 15's routed database, so the signed-off
+  figures above do not yet come from one build of the committed flow. The flow now sets
+  each margin at its stage: the tree stage balances the trees (clk_core's spread at the
+  tree from 1.074 to 0.467 ns) and sets the SRAM leads, the route stage takes the antenna
+  margin on the cumulative ratios, and hold after routing is repaired under 0.05 ns to
+  0.08 ns. Run 19's global routing (commit c2a00ec) ended with setup +0.288 ns and hold
+  +0.095 ns. Its route stage (commit 58baf98) routed in detail with 0 violations, and its
+  second extraction read setup +0.200 ns, hold +0.038 ns, port registers within 0.409 ns
+  and 41 slew and capacitance pins over, with one SRAM clock pin (u_cap_obs1 B_CLK) late at
+  a lead of 0.201 ns after an electrical buffer. The repair and antenna stages, views,
+  sign-off and own checks of this build have not run yet. Moving late port registers up
+  the tree before detailed routing was taken out of the route stage: incremental global
+  routing detoured the reconnected tree nets and made clk_cap's hold -0.41 ns.
 - Little margin is left on run 17: hold +0.022 ns at sign-off, SRAM leads of 0.745 and
   0.290 ns against bounds of 0.75 and 0.25 ns, and setup +0.274 ns under the 0.4 ns reserve
   for the kit update, which the ECO's own repair must answer.
