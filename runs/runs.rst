@@ -264,7 +264,7 @@ fast corner. Each run that decided something has a record beside this table.
      - b42c905 to 58baf98, rebuild from a clean clone at 10 threads (11 from the route stage)
      - routed in detail (58baf98); route stage's last round, repair and later stages not run
      - +0.288 at global routing after repair; +0.200 at the route stage's second extraction
-     - 0.00
+     - 0.00 at both
      - +0.038 at the route stage's second extraction
      - 0
      - 0 (router), before the last round
