@@ -55,11 +55,21 @@ set extraction repair_routed
 # route stage's electrical repair put a buffer in front of u_cap_obs1's B_CLK, whose tap wire
 # was over the slew limit, and its lead fell from 0.467 to 0.201 ns (bounds 0.25 to 0.75 ns).
 # The walk goes up from the pin through single-load nets only, so that it stays on the
-# memory's own buffers and delay chain and never reaches the register tree.
+# memory's own buffers and delay chain and never reaches the register tree. Antenna diodes
+# are not loads (the route stage puts them on such nets).
+proc cell_pins_on_net {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+      incr count
+    }
+  }
+  return $count
+}
 proc removable_memory_delay {sta_pin} {
   set net [[sta::sta_to_db_pin $sta_pin] getNet]
   for {set level 0} {$level < 4} {incr level} {
-    if {$level > 0 && [llength [$net getITerms]] != 2} {
+    if {$level > 0 && [cell_pins_on_net $net] != 2} {
       return ""
     }
     set driver [$net getFirstOutput]
