@@ -177,6 +177,13 @@ kit-update ECO has not been signed off (R5).
      - The frozen slack target is set from a trial of the swaps and the
        scaled capacitance. On the placed design (no routed database existed
        before freeze) they cost 0.394 ns of clk_core slack at the slow corner,
-       so 0.4 ns is kept as the minimum reserve. The trial on the routed
-       database is still to be made.
-     - Run 6 (runs/r06_kit_update_trial.rst)
+       so 0.4 ns is kept as the minimum reserve. On the routed database of
+       run 17 (sign-off setup +0.274 ns), the ECO's first extraction on the
+       updated kit, after the swap and before any repair, read -1.091 ns
+       (TNS -20.47 ns), a loss of about 1.37 ns, well over the reserve. An
+       earlier try that routed the changed nets by incremental global routing
+       read -9.174 ns, almost all of it from detours. The figures after
+       repair are not measured yet, and the ECO on the rebuilt database
+       (run 19) has not run.
+     - Run 6 (runs/r06_kit_update_trial.rst); runs 20 and 21
+       (runs/r20_eco_incremental_trial.rst, runs/r21_eco_guides_trial.rst)
