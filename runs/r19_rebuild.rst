@@ -16,7 +16,7 @@ and no later stage undoes an earlier one:
 - the repair after routing repairs hold whenever the worst slack is under 0.05 ns, to a
   margin of 0.08 ns (run 17: only below zero, to 0.05 ns).
 
-The rebuild was not finished when this record was written. Its state is given below.
+The rebuild ended SIGNOFF PASS at commit b4cdc70 (sign-off below).
 
 Stages
 ------
@@ -267,5 +267,64 @@ tap chain (u_cap_obs1 B_CLK has six); it was committed while the route stage ran
 does not read it. A hold cell moved 249 um in the first round's legalization; its effect
 was not read.
 
-Not yet run when this was written: the route stage's second round, the repair and antenna
-stages, fill, views, the sign-off command and the own checks on this build.
+Repair, antenna and later stages
+--------------------------------
+
+The route stage wrote its database after a second round (15,829 s in all at 11 threads).
+The repair stage (b4cdc70, 1,793 s) read setup +0.207 ns and hold +0.038 ns on its first
+extraction, took two delay buffers out of u_cap_obs1 B_CLK's tap chain (lead 0.198 to
+0.493 ns on the next extraction) and ended after three rounds::
+
+    repair: round 2, setup 0.219 ns, hold 0.083 ns, 0 slew and capacitance violations, 0 port register clocks outside their window, 0 memory clock pins too early or late with a delay to remove
+
+Its first start stopped the walk up the tap chain at an antenna diode counted as a load,
+so no pin was mended; it was stopped and started again at b4cdc70. The antenna stage
+(276 s) found no net over 90% of the limit. Fill and the final database: 78,213 placed
+cells, 149,594 fill cells, cell area 1,187,058 um2, 61.0% utilization. The views were
+written by make at 11 threads.
+
+Sign-off
+--------
+
+`signoff run signoff/fpe.toml -j 8 --record` on the final database (3,094 s, with the
+ECO trial beside it at 4 threads)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS fpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 17
+     - Run 19
+   * - setup, slow corner
+     - +0.274 ns
+     - +0.315 ns (u_regressor.landing_bank[2] to row_x[17])
+   * - hold, fast corner
+     - +0.022 ns
+     - +0.098 ns (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23])
+   * - port registers, slow corner (clk_core, clk_cap, clk_axi)
+     - 0.420, 0.237, 0.060 ns
+     - 0.225, 0.399, 0.058 ns
+   * - clock slew, typical corner
+     - 108.9 ps
+     - 117.3 ps
+   * - worst capacitance
+     - 296.8 fF
+     - 299.5 fF (limit 300)
+   * - wire, cell area, power
+     - 6.33 m, 1,207,080 um2, 102.3 mW
+     - 6.27 m, 1,187,058 um2, 101.1 mW
+
+The own checks (`make own-checks` on the final database and GDS) passed: scan shift,
+four-state reset on RTL and netlist, and 13 targets, among them the register spreads
+(clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns; run 17: 1.17, 0.60, 0.10) and the SRAM
+clock leads (0.449 to 0.722 ns on all 12 pins; run 17: 0.290 to 0.745).
+
+The build was resumed at later commits, each time from the last database whose inputs
+had not changed, and not made in one uninterrupted `make signoff`. That run, from a clean
+checkout at one thread count, is still to be made.

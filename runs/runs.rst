@@ -261,28 +261,39 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - r18_tree_balance.rst
    * - 19
-     - b42c905 to 58baf98, rebuild from a clean clone at 10 threads (11 from the route stage)
-     - routed in detail (58baf98); route stage's last round, repair and later stages not run
-     - +0.288 at global routing after repair; +0.200 at the route stage's second extraction
-     - 0.00 at both
-     - +0.038 at the route stage's second extraction
+     - b42c905 to b4cdc70, rebuild from a clean clone at 10 threads (11 from the route stage)
+     - signed off: SIGNOFF PASS, 29 checks (b4cdc70); own checks pass
+     - +0.315
+     - 0.00
+     - +0.098 (fast corner)
      - 0
-     - 0 (router), before the last round
-     - not read
-     - not read
+     - 0 (router), kit deck 3 of 3
+     - 78,213
+     - 1,187,058
      - r19_rebuild.rst
    * - 20
      - 62cd93b (ECO scripts), on a copy of run 17's final database, 4 threads
-     - ECO routing done (0 violations); repair stage running
-     - not read
-     - not read
-     - not read
+     - ECO routing done (0 violations); repair stage stopped unfinished, not run again
+     - -9.174 before repair
+     - -1,540 before repair
+     - +0.022 before repair
      - 0
      - 0 (router)
      - not read
      - not read
      - r20_eco_incremental_trial.rst
+   * - 21
+     - 28d314d (ECO scripts of 711a0bd), on a copy of run 17's final database, 4 threads
+     - ECO routing done (4 violations, then 0 in the repair stage); repair rounds running
+     - -1.091 before repair
+     - -20.47 before repair
+     - -0.004 before repair
+     - 0 (guides' global routing)
+     - 0 (router)
+     - not read
+     - not read
+     - r21_eco_guides_trial.rst
 
-runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 17's
+runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
 figures: its final database, signed off whole with
-`signoff run signoff/fpe.toml -j 5 --record` (SIGNOFF PASS; runs/r17_antenna_stage.rst).
+`signoff run signoff/fpe.toml -j 8 --record` (SIGNOFF PASS; runs/r19_rebuild.rst).

@@ -7,43 +7,44 @@ SRAM, solves for the coefficients in a short floating format and sends them over
 valid/ready port. It is one flat block on IHP SG13G2 at 118 MHz with six two-port
 SRAMs, an AXI4-Lite register port and three clocks.
 
-![routed layout](runs/r17_routed.png)
+![routed layout](runs/r19_routed.png)
 
 ## Targets and measured results
 
-The frozen block is signed off on run 17: the whole sign-off command
-(`signoff run signoff/fpe.toml`) ended SIGNOFF PASS with 29 checks on its final database
-(runs/signoff.csv, runs/r17_antenna_stage.rst). Run 17's database was made by taking run
-15's routed database through the repair stage of commit 8d17eac and the antenna stage of
-commit 50677a4, so no build of the committed flow has produced it. The rebuild of the
-frozen RTL from a clean checkout with the flow of commit c2a00ec (run 19,
-runs/r19_rebuild.rst) is under way and has no sign-off figures yet. The kit-update ECO is
-not signed off. The RTL is frozen at commit 758c321.
+The frozen block is signed off on run 19 (runs/r19_rebuild.rst): a rebuild of the frozen
+RTL from a clean clone with an empty build folder, to GDS and views by make, at commit
+b4cdc70. The whole sign-off command (`signoff run signoff/fpe.toml -j 8 --record`) ended
+SIGNOFF PASS with 29 checks on its final database (runs/signoff.csv), and the own checks
+passed. The build was resumed at later commits after fixes in the route and repair
+stages; at b4cdc70 make found every earlier stage current by its input sums. The stages
+through global routing ran at 10 threads and the later ones at 11. The kit-update ECO is
+not signed off; its figures below come from trials on run 17's database. The RTL is
+frozen at commit 758c321.
 
-| Target | Specification | Frozen block, run 17 | Kit-update ECO | Source |
+| Target | Specification | Frozen block, run 19 (b4cdc70) | Kit-update ECO | Source |
 |---|---|---|---|---|
-| Row throughput | at most 76 cycles a row | 76 | same RTL | bench, run 17's whole sign-off |
+| Row throughput | at most 76 cycles a row | 76 | same RTL | bench, run 19's whole sign-off |
 | 512-row solve | under 40,000 cycles | 39,343 | same RTL | same |
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | same RTL | scripts/check_targets.tcl |
-| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.274 ns (clk_core, u_regressor.landing_bank[2] to row_x[18]; clk_cap +0.278 ns), under the reserve | run 13 (on run 11, no repair after routing): -2.691 ns, 0.59 ns lost to the update | run 17 whole sign-off; runs/r13_eco_on_run11.rst |
-| Hold, extracted | met at every corner | +0.022 ns at the fast corner (g_cell[1].u_rot.u_factor.u_macro/B_DIN[31]) | run 13: -0.446 ns | same |
-| Slew and capacitance | within Liberty and SDC limits | within (worst 296.8 fF against 300); clock slew 108.9 ps against 150 | run 13: 188 slew and 176 capacitance pins over | same |
-| Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.420, clk_cap 0.237, clk_axi 0.060 ns | run 13: 0.627 ns (clk_core) | same |
-| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.290 to 0.745 ns on all 12 pins | not measured | scripts/check_targets.tcl, run 17 |
-| Clock register spread (own check, slow corner) | no target | clk_core 1.17, clk_cap 0.60, clk_axi 0.10 ns | not measured | `make own-checks`, run 17 |
-| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 0 of 862 rules (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | run 13: routed clean, DRC and LVS not run | run 17 whole sign-off |
-| Power and IR drop | within 2% per rail | 102.3 mW; 0.08% (VDD) | not run | run 17 |
+| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | run 21 (on run 17, before repair): -1.091 ns, TNS -20.47 ns, a loss of about 1.37 ns; after repair not measured yet | run 19 whole sign-off; runs/r21_eco_guides_trial.rst |
+| Hold, extracted | met at every corner | +0.098 ns at the fast corner (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23]) | run 21 before repair: -0.004 ns | same |
+| Slew and capacitance | within Liberty and SDC limits | within (worst 299.5 fF against 300); clock slew 117.3 ps against 150 | not measured after repair | run 19 whole sign-off |
+| Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.225, clk_cap 0.399, clk_axi 0.058 ns | run 21 before repair: clk_core 0.409 ns | same |
+| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | not measured | `make own-checks`, run 19 |
+| Clock register spread (own check, slow corner) | no target | clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns (run 17: 1.17, 0.60, 0.10) | run 21 before repair: clk_core 1.247, clk_cap 0.689 ns (flow's figure) | `make own-checks`, run 19 |
+| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | run 21: routed clean; DRC and LVS not run | run 19 whole sign-off |
+| Power and IR drop | within 2% per rail | 101.1 mW; 0.084% (VDD) | not run | run 19 |
 | Banned cells after the update | none | 13,850 in the frozen database (by design) | checked by `make eco-banned` | eco/check_banned.tcl |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | same RTL | run 17 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | same RTL | run 17 |
-| Crossings, structure, equivalence, gate-level bench | pass | pass; bench 22 of 22 | run 13: equivalence could not run | run 17 |
-| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 13 targets) | not run | `make own-checks`, run 17 |
-| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized, 79,298 placed without fill | | run 17, `signoff` size |
-| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.6% final | kept | run 17 |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | same RTL | run 19 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | same RTL | run 19 |
+| Crossings, structure, equivalence, gate-level bench | pass | pass; bench 22 of 22 | not run | run 19 |
+| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 13 targets) | not run | `make own-checks`, run 19 |
+| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized, 78,213 placed without fill | | run 19, `signoff` size |
+| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.0% final | kept | run 19 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | same RTL | model/accuracy.txt |
 
-The frozen design synthesizes to 60,211 logic cells and places 79,298 cells without fill
-(run 17), against the planned 32,000. Each of the fifteen radix-4 Booth multipliers maps
+The frozen design synthesizes to 60,211 logic cells and places 78,213 cells without fill
+(run 19), against the planned 32,000. Each of the fifteen radix-4 Booth multipliers maps
 to about 2,400 cells. Two rotation cells stay, because they carry the sixth SRAM and the
 76-cycle row.
 
@@ -58,30 +59,24 @@ Closed: specification, interface and integration documents with the review table
 bit-exact model and float64 accuracy study; schedule generator; full RTL, frozen;
 self-checking testbench (eleven runs, every coefficient bit-exact against the model);
 constraints by mode; flow from synthesis through detailed routing with 16 scan chains,
-antenna repair, fill, GDS and hand-off views; sign-off of the frozen block on run 17
-(SIGNOFF PASS, 29 checks); kit-update views; the project's own checks (scan shift,
+antenna repair, fill, GDS and hand-off views; sign-off of the frozen block on run 19, a
+rebuild from a clean clone by the committed flow (SIGNOFF PASS, 29 checks, own checks
+passed; run 17 before it was signed off on a database assembled from two builds);
+kit-update views; the project's own checks (scan shift,
 four-state reset simulation and the targets that signoff does not measure); CI with
 coverage, about 8 minutes on a clean clone (453 s measured at reduced thread counts).
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- The rebuild from a clean checkout (run 19, runs/r19_rebuild.rst) has not finished. Run
-  17's database was made by later stages on run 15's routed database, so the signed-off
-  figures above do not yet come from one build of the committed flow. The flow now sets
-  each margin at its stage: the tree stage balances the trees (clk_core's spread at the
-  tree from 1.074 to 0.467 ns) and sets the SRAM leads, the route stage takes the antenna
-  margin on the cumulative ratios, and hold after routing is repaired under 0.05 ns to
-  0.08 ns. Run 19's global routing (commit c2a00ec) ended with setup +0.288 ns and hold
-  +0.095 ns. Its route stage (commit 58baf98) routed in detail with 0 violations, and its
-  second extraction read setup +0.200 ns, hold +0.038 ns, port registers within 0.409 ns
-  and 41 slew and capacitance pins over, with one SRAM clock pin (u_cap_obs1 B_CLK) late at
-  a lead of 0.201 ns after an electrical buffer. The repair and antenna stages, views,
-  sign-off and own checks of this build have not run yet. Moving late port registers up
-  the tree before detailed routing was taken out of the route stage: incremental global
-  routing detoured the reconnected tree nets and made clk_cap's hold -0.41 ns.
-- Little margin is left on run 17: hold +0.022 ns at sign-off, SRAM leads of 0.745 and
-  0.290 ns against bounds of 0.75 and 0.25 ns, and setup +0.274 ns under the 0.4 ns reserve
-  for the kit update, which the ECO's own repair must answer.
+- Run 19 was resumed at later commits after fixes in the route and repair stages (EST-0104
+  after database reconnections, port register moves that incremental global routing made
+  worse, an SRAM clock pin made late by an electrical buffer), so it was not one
+  uninterrupted `make signoff`; that run is still to be made from a clean checkout. Its
+  thread count was 10 through global routing and 11 after, so a rebuild at one count is not
+  bound to repeat the database to the last digit.
+- Setup on run 19 is +0.315 ns, under the 0.4 ns reserve for the kit update, which the
+  ECO's own repair must answer. Hold is +0.098 ns at the fast corner, and the worst
+  capacitance 299.5 fF against 300.
 - Port registers of clk_cap depend on how each global routing routes the clk_cap tree.
   Their leaf nets run about 520 um from the tree's last buffers near the clk_cap pin down
   to the capture registers, across the busy west channel, where a detour moves them by
@@ -90,20 +85,19 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - The tree stage now inserts about 990 hold cells (run 15: 87), mostly on scan data
   inputs, because halving the spread gives more neighbouring chain flops a small positive
   skew.
-- The kit-update ECO is not signed off (signoff/pending keeps run 13's rows). Its script
-  now replaces the banned cells, keeps the clock nets' routes where no changed cell touches
-  them and routes only the changed nets, and a check fails on any banned instance left.
-  A trial on a copy of run 17's database (run 20, runs/r20_eco_incremental_trial.rst)
-  routed the 36,223 changed nets with no violation, kept 1,769 of the 2,465 clock nets'
-  wires exactly and routed 8,868 untouched nets again. Its first extraction on the
-  updated kit read setup -9.174 ns (TNS -1,540 ns) before repair, far more than run 13's
-  -2.691 ns, with the clock spreads kept. Its worst path runs through a rerouted net of
-  0.779 pF with a 5.0 ns edge, a detour of the incremental routing. Its
-  repair, views and sign-off had not finished when this was written, and the ECO has to
-  run on the rebuilt database.
+- The kit-update ECO is not signed off (signoff/pending keeps run 13's rows), and it has
+  not run on run 19's database. Its script replaces the banned cells, keeps the clock
+  nets' routes where no changed cell touches them, routes only the changed nets, and a
+  check fails on any banned instance left. The changed nets now take their guides from a
+  global routing of the whole design in a session of its own. On a copy of run 17's
+  database (run 21, runs/r21_eco_guides_trial.rst) the first extraction on the updated
+  kit, before repair, read setup -1.091 ns (TNS -20.47 ns), against -9.174 ns (TNS
+  -1,540 ns) when incremental global routing chose the routes (run 20,
+  runs/r20_eco_incremental_trial.rst), with the clock spreads and port registers kept.
+  Run 21's repair, views and sign-off had not finished when this was written.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
-- The kit's antenna deck reads one place differently from OpenROAD in run 17. At the input
+- The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
   of place22667 (sg13g2_buf_4) the deck reads a cumulative ratio of 217.2 where OpenROAD
   reads 106.7 on the same wire, because the deck counts about half of the gate area that
   the cell's LEF gives (0.3146 um2). Sign-off's antenna check passes. The project's own
@@ -142,7 +136,7 @@ make ci`. Each step's log is written to `build/ci/`.
 sign-off command (signoff/fpe.toml) and the own checks on the frozen block, and then
 `make signoff-eco`, which takes the routed design through the kit-update ECO (`make eco`,
 `make eco-views`, in `build/eco/`) and runs signoff/fpe_eco.toml and the own checks on it.
-The flow runs at `FLOW_THREADS` threads (8 unless set; run 19 used 10), and results repeat
+The flow runs at `FLOW_THREADS` threads (8 unless set; run 19 used 10 through global routing and 11 after), and results repeat
 exactly only at the same count. A stage is rebuilt only when the content of its inputs
 changes. The whole rebuild takes about eight hours. The documents are in `doc/`, the run
 records in `runs/`.
