@@ -12,8 +12,8 @@ the register map and the protocols are specified in the interface document.
 
 The block is handed over twice, as the frozen block and again as the database
 of the kit-update ECO (see `Hand-off views`_). Measured figures in these notes
-come from run 17, the frozen block as it was signed off, and will be replaced
-by those of the rebuild from the checkout.
+come from run 19, the rebuild of the frozen block from a clean clone, signed
+off at commit b4cdc70.
 
 Clocks
 ======
@@ -157,8 +157,9 @@ samples cap_credit late. Its logic and the chip's routing of the link must
 fit the 6.5 ns outside share, because the block keeps only 3.2 ns from the
 pin to its first flop.
 
-Run 17's sign-off read the following mean arrivals of each clock at its
-registers, measured from the clock pin. The timing models give the earliest
+Run 19's sign-off read the following mean arrivals of each clock at its
+registers, measured from the clock pin (the mean over the register clock pins
+that its timing analysis lists for each corner). The timing models give the earliest
 and latest arrival of each tree instead of the mean.
 
 .. list-table::
@@ -170,17 +171,17 @@ and latest arrival of each tree instead of the mean.
      - Typical
      - Fast
    * - clk_core
-     - 3.119 ns
-     - 1.978 ns
-     - 1.347 ns
+     - 2.768 ns
+     - 1.762 ns
+     - 1.199 ns
    * - clk_axi
-     - 3.527 ns
-     - 2.187 ns
-     - 1.463 ns
+     - 2.891 ns
+     - 1.794 ns
+     - 1.199 ns
    * - clk_cap
-     - 1.704 ns
-     - 1.098 ns
-     - 0.755 ns
+     - 1.589 ns
+     - 1.026 ns
+     - 0.707 ns
 
 Scan and test
 =============
@@ -250,21 +251,22 @@ from the south-west corner of the die.
      - 42, 43
      - Straps across the block (see `Power grid`_)
 
-The edges and layers were read from run 17's final database, and its abstract
-gives the same 223 pins. Adjacent pins are at least 0.84 um apart on Metal3
+The edges, layers, counts and positions were read from run 19's final
+database, and its abstract lists the same 223 pins (counted, not compared
+shape by shape). Adjacent pins are at least 0.84 um apart on Metal3
 and 0.96 um on Metal2. clk_cap sits about 230 um north of the capture link
 pins.
 
 The ECO must keep the ports, the pin shapes, their order and the outline of
 the frozen database. Its sign-off compares them with the frozen database. That
 comparison passed on run 13, the ECO of run 11, and has not yet run on an ECO
-of run 17.
+of run 19.
 
 Power grid
 ==========
 
 The grid is planned in the specification (section Power grid). As built in
-run 17 it has the following layers.
+run 19 it has the following layers.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +301,7 @@ run 17 it has the following layers.
      - Not used by the block
 
 The SRAMs' VDD! and VDDARRAY! pins join VDD inside the block, and VSS! joins
-VSS. Run 17's sign-off found no TopMetal1 or TopMetal2 signal wire.
+VSS. Run 19's sign-off found no TopMetal1 or TopMetal2 signal wire.
 
 You connect the block from the chip's TopMetal2 straps. TopMetal2 is the
 kit's horizontal layer, so the chip's straps run east-west across the block
@@ -315,8 +317,8 @@ IR drop
 The specification's limit is a static drop of 2% of the supply on each rail,
 measured from the block's TopMetal1 pins. The drops of the block and the chip
 add, so this limit is the block's share and the chip's drop to the pins comes
-on top of it. Run 17's whole sign-off read the following. The analysis was
-static at 1.2 V, with the workload's 102.3 mW at the typical corner and ideal
+on top of it. Run 19's sign-off read the following. The analysis was
+static at 1.2 V, with the workload's 101.1 mW at the typical corner and ideal
 supplies on every TopMetal1 strap over its whole length.
 
 .. list-table::
@@ -327,11 +329,11 @@ supplies on every TopMetal1 strap over its whole length.
      - Worst drop
      - Share of the 2% limit used
    * - VDD
-     - 0.961 mV (0.080%)
-     - 4.0%
+     - 1.01 mV (0.084%)
+     - 4.2%
    * - VSS
-     - 0.704 mV (0.059%)
-     - 2.9%
+     - 0.912 mV (0.076%)
+     - 3.8%
 
 The drop along a TopMetal1 strap between the chip's vias is not in these
 figures, so it counts in the chip's share. The switching activity came from a
@@ -342,7 +344,7 @@ Left to the chip
 ================
 
 The block has filler cells in its rows but no fill shapes on any layer, and
-run 17's sign-off did not run the kit's density rules. Its DRC ran 862 rules
+run 19's sign-off did not run the kit's density rules. Its DRC ran 862 rules
 of the kit's deck with no violation and with density left out. The chip's fill
 must therefore cover the block's area on every layer that the density rules
 check, and the chip's density check must include it. The block's parasitics
@@ -422,7 +424,7 @@ stage before it whose inputs have changed, from synthesis onwards.
      - ``make signoff-frozen``
      - ``make signoff-eco``
    * - Status
-     - Run 17, signed off
+     - Run 19, signed off
      - Not built, not signed off
 
 One file can also be built by its path, for example
@@ -459,7 +461,7 @@ rules. The SRAM views and the cell layouts are the installed kit's, which the
 update does not change. ``make eco-banned`` fails on any banned instance in
 the ECO's final database or netlist.
 
-The frozen views in build/views were built from run 17's final database, and
-their GDS is the one that run 17's whole sign-off read. No ECO has yet been
-taken to a final database from run 17, and the one ECO that reached GDS (run
-13, on run 11) built no views.
+The frozen views of run 19 were built by make from its final database, and
+their GDS is the one that run 19's sign-off read. No ECO has yet been taken to
+a final database from run 19, and the one ECO that reached GDS (run 13, on run
+11) built no views.
