@@ -206,6 +206,7 @@ signoff-eco: eco-views
 	signoff run signoff/fpe_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(ECO)/final.odb OWN_GDS=$(ECO)/views/fpe.gds OWN_SPEF=$(ECO)/views/fpe_slow.spef \
 	  OWN_CHECK_DIR=build/checks_eco || status=1; \
+	$(MAKE) --no-print-directory eco-banned || status=1; \
 	exit $$status
 
 clean-flow:
