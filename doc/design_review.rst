@@ -8,8 +8,8 @@ area, timing and power budgets. Rows DR1 to DR11 come from the first review of
 the architecture, and R1 to R5 from a second pass over the clocking, the
 resets and the kit update. Every fix below is in the specification, and each
 row names the test or run that must show it. The top-level testbench runs
-named here pass. The frozen block's routed database of run 17 ended SIGNOFF PASS; the
-kit-update ECO has not been signed off (R5).
+named here pass. The frozen block's final database of run 19, a rebuild from a clean
+clone, ended SIGNOFF PASS; the kit-update ECO has not been signed off (R5).
 
 .. list-table::
    :header-rows: 1
