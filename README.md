@@ -109,7 +109,8 @@ Open (signoff/pending lists each sign-off miss with its figure):
   fixed offset per solve, modulo 6 (sby, abc pdr, 853 s and 704 s). That the rotation and
   vectoring cells ignore those values and use the tags only modulo 1, 2 or 3 is read from
   the RTL, not proved. The back-substitution clock-gate enable stuck at 1 costs power
-  only; its proof (mutant 98) stayed undecided after 30 minutes, and a bench check would
+  only; its proof (mutant 98, `tests/formal/run.sh backsub_gate_enable`) stayed undecided
+  at sby's 3,600 s timeout with abc pdr when run again at commit bccf7f2, and a bench check would
   have to reach inside the design, which sign-off does not allow.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
