@@ -182,8 +182,12 @@ clone, ended SIGNOFF PASS; the kit-update ECO has not been signed off (R5).
        updated kit, after the swap and before any repair, read -1.091 ns
        (TNS -20.47 ns), a loss of about 1.37 ns, well over the reserve. An
        earlier try that routed the changed nets by incremental global routing
-       read -9.174 ns, almost all of it from detours. The figures after
-       repair are not measured yet, and the ECO on the rebuilt database
-       (run 19) has not run.
-     - Run 6 (runs/r06_kit_update_trial.rst); runs 20 and 21
-       (runs/r20_eco_incremental_trial.rst, runs/r21_eco_guides_trial.rst)
+       read -9.174 ns, almost all of it from detours. On the rebuilt
+       database (run 19: +0.219 ns on the flow's own extraction, +0.315 ns
+       at sign-off), the ECO's first extraction read -1.107 ns (TNS
+       -13.80 ns): a loss of 1.326 ns on the flow's own extraction, more
+       than three times the reserve. The ECO's repair must answer it; the
+       figures after repair are in the ECO's run record once measured.
+     - Run 6 (runs/r06_kit_update_trial.rst); runs 20, 21 and 22
+       (runs/r20_eco_incremental_trial.rst, runs/r21_eco_guides_trial.rst,
+       runs/r22_eco_on_run19.rst)

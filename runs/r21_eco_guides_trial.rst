@@ -81,7 +81,9 @@ stay where run 20 had them.
 Not run or open
 ---------------
 
-The repair rounds at the new capacitance were running when this record was written, so
-the figures after repair, fill, views, the sign-off command on signoff/fpe_eco.toml and
-the own checks on the ECO are not in it. The ECO still has to run on the rebuilt frozen
-database (run 19), which is the database that the ECO's sign-off judges.
+The repair stage was killed in its first antenna round (202 nets over 90% of the antenna
+limit, 279 diodes inserted, detailed routing at its fourth pass), and run 21 was not run
+again. No figure after repair exists for it: fill, views, the sign-off command on
+signoff/fpe_eco.toml and the own checks on the ECO did not run. The ECO went on to the
+rebuilt frozen database, which the ECO's sign-off judges, as run 22
+(runs/r22_eco_on_run19.rst).

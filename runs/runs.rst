@@ -284,7 +284,7 @@ fast corner. Each run that decided something has a record beside this table.
      - r20_eco_incremental_trial.rst
    * - 21
      - 28d314d (ECO scripts of 711a0bd), on a copy of run 17's final database, 4 threads
-     - ECO routing done (4 violations, then 0 in the repair stage); repair rounds running
+     - ECO routing done (4 violations, then 0 in the repair stage); killed in the repair stage's first antenna round, not run again; run 22 took the ECO on to run 19's database
      - -1.091 before repair
      - -20.47 before repair
      - -0.004 before repair
@@ -293,6 +293,17 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - not read
      - r21_eco_guides_trial.rst
+   * - 22
+     - c356294 (route stage) and b8cfeec, ECO on run 19's final database, 12 threads (14 from the repair stage)
+     - ECO routing done (28 violations, then 0 in the repair stage); repair running
+     - -1.107 before repair
+     - -13.80 before repair
+     - +0.052 before repair
+     - 0 (guides' global routing)
+     - 0 (router)
+     - not read
+     - not read
+     - r22_eco_on_run19.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
 figures: its final database, signed off whole with
