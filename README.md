@@ -18,21 +18,21 @@ SIGNOFF PASS with 29 checks on its final database (runs/signoff.csv), and the ow
 passed. The build was resumed at later commits after fixes in the route and repair
 stages; at b4cdc70 make found every earlier stage current by its input sums. The stages
 through global routing ran at 10 threads and the later ones at 11. The kit-update ECO is
-not signed off; its figures below come from trials on run 17's database. The RTL is
-frozen at commit 758c321.
+not signed off; its figures below come from run 22, the ECO on run 19's final database
+(runs/r22_eco_on_run19.rst), before its repair. The RTL is frozen at commit 758c321.
 
-| Target | Specification | Frozen block, run 19 (b4cdc70) | Kit-update ECO | Source |
+| Target | Specification | Frozen block, run 19 (b4cdc70) | Kit-update ECO, run 22 (b8cfeec) | Source |
 |---|---|---|---|---|
 | Row throughput | at most 76 cycles a row | 76 | same RTL | bench, run 19's whole sign-off |
 | 512-row solve | under 40,000 cycles | 39,343 | same RTL | same |
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | same RTL | scripts/check_targets.tcl |
-| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | run 21 (on run 17, before repair): -1.091 ns, TNS -20.47 ns, a loss of about 1.37 ns; after repair not measured yet | run 19 whole sign-off; runs/r21_eco_guides_trial.rst |
-| Hold, extracted | met at every corner | +0.098 ns at the fast corner (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23]) | run 21 before repair: -0.004 ns | same |
+| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | before repair: -1.107 ns, TNS -13.80 ns, a loss of 1.326 ns on the flow's own extraction (+0.219 to -1.107); after repair not measured yet | run 19 whole sign-off; runs/r22_eco_on_run19.rst |
+| Hold, extracted | met at every corner | +0.098 ns at the fast corner (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23]) | before repair: +0.052 ns (flow's extraction) | same |
 | Slew and capacitance | within Liberty and SDC limits | within (worst 299.5 fF against 300); clock slew 117.3 ps against 150 | not measured after repair | run 19 whole sign-off |
-| Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.225, clk_cap 0.399, clk_axi 0.058 ns | run 21 before repair: clk_core 0.409 ns | same |
-| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | not measured | `make own-checks`, run 19 |
-| Clock register spread (own check, slow corner) | no target | clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns (run 17: 1.17, 0.60, 0.10) | run 21 before repair: clk_core 1.247, clk_cap 0.689 ns (flow's figure) | `make own-checks`, run 19 |
-| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | run 21: routed clean; DRC and LVS not run | run 19 whole sign-off |
+| Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.225, clk_cap 0.399, clk_axi 0.058 ns | before repair: clk_core 0.322, clk_cap 0.490, clk_axi 0.050 ns (flow's figures) | same |
+| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | before repair: 0.401 to 0.738 ns (flow's figures) | `make own-checks`, run 19 |
+| Clock register spread (own check, slow corner) | no target | clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns (run 17: 1.17, 0.60, 0.10) | before repair: clk_core 0.937, clk_cap 0.896 ns (flow's figures) | `make own-checks`, run 19 |
+| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | routed clean after 28 violations left by the route stage; DRC and LVS not run yet | run 19 whole sign-off |
 | Power and IR drop | within 2% per rail | 101.1 mW; 0.084% (VDD) | not run | run 19 |
 | Banned cells after the update | none | 13,850 in the frozen database (by design) | checked by `make eco-banned` | eco/check_banned.tcl |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | same RTL | run 19 |
@@ -85,16 +85,18 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - The tree stage now inserts about 990 hold cells (run 15: 87), mostly on scan data
   inputs, because halving the spread gives more neighbouring chain flops a small positive
   skew.
-- The kit-update ECO is not signed off (signoff/pending keeps run 13's rows), and it has
-  not run on run 19's database. Its script replaces the banned cells, keeps the clock
-  nets' routes where no changed cell touches them, routes only the changed nets, and a
-  check fails on any banned instance left. The changed nets now take their guides from a
-  global routing of the whole design in a session of its own. On a copy of run 17's
-  database (run 21, runs/r21_eco_guides_trial.rst) the first extraction on the updated
-  kit, before repair, read setup -1.091 ns (TNS -20.47 ns), against -9.174 ns (TNS
-  -1,540 ns) when incremental global routing chose the routes (run 20,
-  runs/r20_eco_incremental_trial.rst), with the clock spreads and port registers kept.
-  Run 21's repair, views and sign-off had not finished when this was written.
+- The kit-update ECO is not signed off (signoff/pending keeps run 13's rows). Its script
+  replaces the banned cells, keeps the clock nets' routes where no changed cell lies
+  within 0.5 um of them, routes only the changed nets on guides from a global routing of
+  the whole design in an OpenROAD run of its own, and a check fails on any banned instance
+  left. Run 22 (runs/r22_eco_on_run19.rst) runs it on run 19's final database: routed in
+  164 minutes at 12 threads, 9,751 untouched nets routed again, 768 of 2,436 clock nets
+  with changed wires, and setup -1.107 ns (TNS -13.80 ns) before repair on the updated
+  kit. On run 17's database, incremental global routing of the changed nets had read
+  -9.174 ns (run 20, runs/r20_eco_incremental_trial.rst) against -1.091 ns with the
+  guides (run 21, runs/r21_eco_guides_trial.rst). Run 22's repair, views and sign-off
+  had not finished when this was written. Its repair stage routes again in detail after
+  each antenna and timing round, about 50 minutes a round at 14 threads.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
 - The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
