@@ -138,7 +138,8 @@ make ci`. Each step's log is written to `build/ci/`.
 `make signoff-frozen`, which builds every stage to GDS and the hand-off views and runs the
 sign-off command (signoff/fpe.toml) and the own checks on the frozen block, and then
 `make signoff-eco`, which takes the routed design through the kit-update ECO (`make eco`,
-`make eco-views`, in `build/eco/`) and runs signoff/fpe_eco.toml and the own checks on it.
+`make eco-views`, in `build/eco/`) and runs signoff/fpe_eco.toml, the own checks and the
+banned-instance check (`make eco-banned`) on it.
 The flow runs at `FLOW_THREADS` threads (8 unless set; run 19 used 10 through global routing and 11 after), and results repeat
 exactly only at the same count. A stage is rebuilt only when the content of its inputs
 changes. The whole rebuild takes about eight hours. The documents are in `doc/`, the run
