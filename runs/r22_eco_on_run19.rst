@@ -91,6 +91,48 @@ replacement.
 Repair
 ------
 
-The repair stage found 175 nets over 90% of the antenna limit, inserted 249 diodes and one
-jumper, and routed again; that detailed routing started at 15,841 violations and took
-about 50 minutes at 14 threads.
+The repair stage (eco/repair_eco.tcl) found 175 nets over 90% of the antenna limit,
+inserted 249 diodes and one jumper, and routed again; two more rounds took 25 and then 2
+nets, and 1 net was left over the kit's limit for the later antenna stage. Each of these
+detailed routings started at thousands of violations (15,841 after the first round's
+first pass) and took about 50 minutes at 14 threads for a few hundred changed nets.
+
+Round 0 read the first extraction after the antenna rounds: setup -1.060 ns and 129 slew
+and capacitance violations. It sized up 67 drivers for those, 68 cells on setup paths
+(the resizer's estimate on the extraction: +0.101 ns), and buffered five loads at the end
+of long wires. Two of those loads were SRAM clock pins, u_cap_obs0 B_CLK and u_cap_obs1
+A_CLK, whose slew the update had pushed over the SRAM's 0.595 ns limit (0.65 and 0.73 ns).
+In run 19's sign-off, u_cap_obs0 B_CLK was already the block's worst slew, 0.567 ns
+against 0.595. Their nets run about 640 um from the tap buffer on the tree
+(u_cap_obs1_u_macro_clk_cap, sg13g2_buf_8) to the pin. The same round moved one late
+clk_cap port register (u_capture.beat_data[25], 0.500 ns after the mean) up its tree.
+
+The second extraction then read::
+
+    eco_extracted_1: slow clk_core setup_slack -0.115
+    eco_extracted_1: tns_setup -0.367
+    eco_extracted_1: slow clk_cap hold_slack -0.247
+    eco_extracted_1: fast clk_cap hold_slack -0.243
+    eco_extracted_1: slow clk_core memory_lead 0.007 u_cap_obs0.u_macro/B_CLK
+    eco_extracted_1: slow clk_cap memory_lead -0.155 u_cap_obs1.u_macro/A_CLK
+    eco_extracted_1: slow clk_core memory_lead 0.231 u_cap_obs1.u_macro/B_CLK
+    eco_extracted_1: slow clk_cap port_register_offset 0.311 within 0.500 u_capture.beat_data[24]$_DFF_P_/CLK
+
+So resizing won back 0.99 ns of the update's setup loss, but the buffers beside the two
+SRAM clock pins made those clocks 0.39 and 0.55 ns later, outside the 0.5 +- 0.25 ns lead
+bounds, and the SRAMs' inputs miss hold at clk_cap. Round 1 sized up 15 more drivers,
+buffered 8 loads and routed 301 nets again. The frozen flow's repair stage, which runs
+next in the ECO's folder, removes delay buffers of an SRAM pin's own tap chain when its
+lead is too small.
+
+Findings
+--------
+
+- Resizing answers most of the update's setup loss: from -1.107 ns to -0.115 ns on the
+  extraction after round 0, which sized up 68 cells on setup paths and 67 drivers over a
+  slew or capacitance limit and added 5 buffers.
+- The weak spot is the SRAM clock nets that run far from their tap buffers. With 28 ps of
+  slew margin in the frozen block, the update's 10% capacitance puts them over the SRAM's
+  limit, and a buffer beside the pin costs the lead that the tree set. The electrical
+  repair needs another remedy for an SRAM clock pin: a repeater along the wire with the
+  lead checked after it, or the driver moved toward the pin.

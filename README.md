@@ -19,18 +19,19 @@ passed. The build was resumed at later commits after fixes in the route and repa
 stages; at b4cdc70 make found every earlier stage current by its input sums. The stages
 through global routing ran at 10 threads and the later ones at 11. The kit-update ECO is
 not signed off; its figures below come from run 22, the ECO on run 19's final database
-(runs/r22_eco_on_run19.rst), before its repair. The RTL is frozen at commit 758c321.
+(runs/r22_eco_on_run19.rst), on the flow's own extraction, before repair and after the
+first resize round; the sign-off command has not run on it yet. The RTL is frozen at commit 758c321.
 
 | Target | Specification | Frozen block, run 19 (b4cdc70) | Kit-update ECO, run 22 (b8cfeec) | Source |
 |---|---|---|---|---|
 | Row throughput | at most 76 cycles a row | 76 | same RTL | bench, run 19's whole sign-off |
 | 512-row solve | under 40,000 cycles | 39,343 | same RTL | same |
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | same RTL | scripts/check_targets.tcl |
-| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | before repair: -1.107 ns, TNS -13.80 ns, a loss of 1.326 ns on the flow's own extraction (+0.219 to -1.107); after repair not measured yet | run 19 whole sign-off; runs/r22_eco_on_run19.rst |
-| Hold, extracted | met at every corner | +0.098 ns at the fast corner (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23]) | before repair: +0.052 ns (flow's extraction) | same |
+| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | before repair: -1.107 ns, TNS -13.80 ns, a loss of 1.326 ns on the flow's own extraction (+0.219 to -1.107); -0.115 ns after the first resize round | run 19 whole sign-off; runs/r22_eco_on_run19.rst |
+| Hold, extracted | met at every corner | +0.098 ns at the fast corner (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23]) | before repair +0.052 ns; after the first round -0.247 ns at clk_cap (u_cap_obs1 inputs) | same |
 | Slew and capacitance | within Liberty and SDC limits | within (worst 299.5 fF against 300); clock slew 117.3 ps against 150 | not measured after repair | run 19 whole sign-off |
 | Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.225, clk_cap 0.399, clk_axi 0.058 ns | before repair: clk_core 0.322, clk_cap 0.490, clk_axi 0.050 ns (flow's figures) | same |
-| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | before repair: 0.401 to 0.738 ns (flow's figures) | `make own-checks`, run 19 |
+| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | before repair 0.401 to 0.738 ns; after the first round 0.007 ns (u_cap_obs0 B_CLK) and -0.155 ns (u_cap_obs1 A_CLK), outside, from slew buffers at the pins | `make own-checks`, run 19 |
 | Clock register spread (own check, slow corner) | no target | clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns (run 17: 1.17, 0.60, 0.10) | before repair: clk_core 0.937, clk_cap 0.896 ns (flow's figures) | `make own-checks`, run 19 |
 | Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | routed clean after 28 violations left by the route stage; DRC and LVS not run yet | run 19 whole sign-off |
 | Power and IR drop | within 2% per rail | 101.1 mW; 0.084% (VDD) | not run | run 19 |
@@ -94,9 +95,14 @@ Open (signoff/pending lists each sign-off miss with its figure):
   with changed wires, and setup -1.107 ns (TNS -13.80 ns) before repair on the updated
   kit. On run 17's database, incremental global routing of the changed nets had read
   -9.174 ns (run 20, runs/r20_eco_incremental_trial.rst) against -1.091 ns with the
-  guides (run 21, runs/r21_eco_guides_trial.rst). Run 22's repair, views and sign-off
-  had not finished when this was written. Its repair stage routes again in detail after
-  each antenna and timing round, about 50 minutes a round at 14 threads.
+  guides (run 21, runs/r21_eco_guides_trial.rst). Resizing took run 22 to -0.115 ns in
+  its first round. The same round buffered u_cap_obs0 B_CLK and u_cap_obs1 A_CLK, which
+  the update put over the SRAM's 0.595 ns slew limit (run 19's sign-off had 28 ps of
+  margin at u_cap_obs0 B_CLK). Each SRAM clock then came 0.39 to 0.55 ns later, outside
+  the lead bounds, and u_cap_obs1's inputs missed hold by 0.247 ns. The electrical repair
+  needs another remedy at SRAM clock pins. Run 22's later stages, views and sign-off had
+  not finished when this was written. Its repair stage routes again in detail after each
+  antenna and timing round, about 50 minutes a round at 14 threads.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
 - The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
