@@ -136,3 +136,13 @@ Findings
   limit, and a buffer beside the pin costs the lead that the tree set. The electrical
   repair needs another remedy for an SRAM clock pin: a repeater along the wire with the
   lead checked after it, or the driver moved toward the pin.
+- The two nets are long because their routes go round the SRAMs. Read from the global
+  routes stored in run 22's routed database (eco_routed.odb), the route from the tap buffer
+  to u_cap_obs0 B_CLK is about 2,280 um for end points about 900 um apart, and the one to
+  u_cap_obs1 A_CLK about 1,450 um for 640 um: it leaves the tap buffer east along Metal5 to
+  x = 756 um and comes back west at y = 533 um. This is a weakness of the frozen tree as
+  well, whose tap buffers sit on the trunk far from their SRAMs.
+- A timing trial outside the flow, on run 22's routed database with its first extraction
+  and estimated parasitics for changed nets, sized both tap buffers up to sg13g2_buf_16:
+  the pins' slews fell to 0.556 and 0.632 ns and the leads rose to 0.441 and 0.462 ns, so
+  u_cap_obs1 A_CLK stays over its limit. No routing was run in that trial.
