@@ -186,8 +186,10 @@ clone, ended SIGNOFF PASS; the kit-update ECO has not been signed off (R5).
        database (run 19: +0.219 ns on the flow's own extraction, +0.315 ns
        at sign-off), the ECO's first extraction read -1.107 ns (TNS
        -13.80 ns): a loss of 1.326 ns on the flow's own extraction, more
-       than three times the reserve. The ECO's repair must answer it; the
-       figures after repair are in the ECO's run record once measured.
+       than three times the reserve. After the ECO's resize rounds the
+       flow's extraction read -0.364 ns (TNS -2.50 ns), with two SRAM clock
+       leads broken by slew buffers at their pins; the ECO is not signed
+       off.
      - Run 6 (runs/r06_kit_update_trial.rst); runs 20, 21 and 22
        (runs/r20_eco_incremental_trial.rst, runs/r21_eco_guides_trial.rst,
        runs/r22_eco_on_run19.rst)

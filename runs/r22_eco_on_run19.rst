@@ -125,6 +125,31 @@ buffered 8 loads and routed 301 nets again. The frozen flow's repair stage, whic
 next in the ECO's folder, removes delay buffers of an SRAM pin's own tap chain when its
 lead is too small.
 
+After the ECO's repair stage
+----------------------------
+
+The ECO's repair stage ended after its second round (14,067 s at 14 threads) with 939 of
+2,436 clock nets' wires changed and 11,111 untouched nets routed again in all. Its clock
+cell changes were the two tap buffers of u_cap_obs0 B_CLK and u_cap_obs1 A_CLK, sized up
+to sg13g2_buf_16 and moved 34 and 45 um by legalization, and the two buffers at those
+pins. The frozen flow's repair stage, which runs next in the ECO's folder, read its first
+extraction::
+
+    repair_routed: slow clk_core setup_slack -0.364
+    repair_routed: tns_setup -2.499
+    repair_routed: fast clk_cap hold_slack 0.021
+    repair_routed: slow clk_core memory_lead 0.008 u_cap_obs0.u_macro/B_CLK
+    repair_routed: slow clk_cap memory_lead -0.127 u_cap_obs1.u_macro/A_CLK
+    repair_routed: slow clk_core memory_lead 0.195 u_cap_obs1.u_macro/B_CLK
+    repair: round 0, setup -0.364 ns, hold 0.021 ns, 20 slew and capacitance violations, 0 port register clocks outside their window, 2 memory clock pins too early or late with a delay to remove
+
+So after the ECO's own repair, setup is -0.364 ns on the flow's extraction, worse than the
+-0.115 ns read before the second round, with 20 slew and capacitance violations left. That
+stage then removed three delay buffers of u_cap_obs0 B_CLK's tap chain, bringing its lead
+from 0.008 to 0.388 ns. u_cap_obs1 A_CLK has no such delay buffer on its tap chain, so its
+lead cannot be mended that way. That stage, the antenna and finish stages, the views and
+the sign-off had not ended when this record was written.
+
 Findings
 --------
 
