@@ -147,8 +147,11 @@ So after the ECO's own repair, setup is -0.364 ns on the flow's extraction, wors
 -0.115 ns read before the second round, with 20 slew and capacitance violations left. That
 stage then removed three delay buffers of u_cap_obs0 B_CLK's tap chain, bringing its lead
 from 0.008 to 0.388 ns. u_cap_obs1 A_CLK has no such delay buffer on its tap chain, so its
-lead cannot be mended that way. That stage, the antenna and finish stages, the views and
-the sign-off had not ended when this record was written.
+lead cannot be mended that way. The stage then stopped with an error from the global
+router (``GRT-0703 No segment was found in the routing that connects to the pin
+position``) in its round's routing of the changed nets, after the three removals, so
+run 22 has no repaired database past the ECO's own stage, no views and no sign-off. In run
+19 the same removal of two delay buffers from a tap chain had worked in the frozen flow.
 
 Findings
 --------
@@ -156,6 +159,8 @@ Findings
 - Resizing answers most of the update's setup loss: from -1.107 ns to -0.115 ns on the
   extraction after round 0, which sized up 68 cells on setup paths and 67 drivers over a
   slew or capacitance limit and added 5 buffers.
+- Run 22 ended there. The next run of the ECO is to mend the two SRAM clock pins in the
+  ECO's own repair, so that no delay buffer needs removing afterwards.
 - The weak spot is the SRAM clock nets that run far from their tap buffers. With 28 ps of
   slew margin in the frozen block, the update's 10% capacitance puts them over the SRAM's
   limit, and a buffer beside the pin costs the lead that the tree set. The electrical

@@ -295,10 +295,10 @@ fast corner. Each run that decided something has a record beside this table.
      - r21_eco_guides_trial.rst
    * - 22
      - c356294 (route stage) and b8cfeec, ECO on run 19's final database, 12 threads (14 from the repair stage)
-     - ECO routing done (28 violations, then 0 in the repair stage); repair running
-     - -1.107 before repair
-     - -13.80 before repair
-     - +0.052 before repair
+     - ECO routing and ECO repair stage done; stopped with GRT-0703 in the frozen repair stage after removing SRAM clock delay buffers
+     - -1.107 before repair, -0.364 after the ECO's repair stage
+     - -13.80 before repair, -2.50 after
+     - +0.052 before repair, +0.021 after
      - 0 (guides' global routing)
      - 0 (router)
      - not read

@@ -100,9 +100,12 @@ Open (signoff/pending lists each sign-off miss with its figure):
   the update put over the SRAM's 0.595 ns slew limit (run 19's sign-off had 28 ps of
   margin at u_cap_obs0 B_CLK). Each SRAM clock then came 0.39 to 0.55 ns later, outside
   the lead bounds, and u_cap_obs1's inputs missed hold by 0.247 ns. The electrical repair
-  needs another remedy at SRAM clock pins. Run 22's later stages, views and sign-off had
-  not finished when this was written. Its repair stage routes again in detail after each
-  antenna and timing round, about 50 minutes a round at 14 threads.
+  needs another remedy at SRAM clock pins. After the ECO's repair stage (3.9 hours at 14
+  threads; it routes again in detail after each antenna and timing round) setup was
+  -0.364 ns with 20 slew and capacitance violations. The frozen repair stage, which runs
+  next in the ECO's folder, then removed three delay buffers of u_cap_obs0 B_CLK's tap
+  chain and stopped with GRT-0703 in the global router. Run 22 therefore has no views and
+  no sign-off.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
 - The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
