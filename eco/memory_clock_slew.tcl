@@ -1,11 +1,11 @@
 # Kit update ECO: SRAM clock pins over their slew limit
 #
-# The update's capacitance puts the long wires from a
-# tap buffer to its SRAM over the SRAM's 0.595 ns limit (run 22: u_cap_obs0 B_CLK, about
-# 900 um from its tap buffer, and u_cap_obs1 A_CLK, about 640 um). A buffer beside the pin
-# made those clocks 0.39 and 0.55 ns later in run 22. The tap buffer gets the strongest drive
-# first; where that is not enough, a clock buffer goes a third of the way along, outside every
-# SRAM, which splits the wire's resistance and capacitance.
+# The update's capacitance puts the long wires from a tap buffer to its SRAM over the SRAM's
+# 0.595 ns slew limit (run 22: u_cap_obs0 B_CLK and u_cap_obs1 A_CLK, whose routes go round
+# the SRAMs for about 2,280 and 1,450 um). A buffer beside the pin made those clocks 0.39 and
+# 0.55 ns later in run 22. The tap buffer gets the strongest drive first; where that is not
+# enough, a clock buffer goes about halfway along the net's global route, outside every SRAM
+# and its halo, which splits the wire's resistance and capacitance.
 set memory_repeater sg13g2_buf_16
 set memory_repeater_fractions {0.5 0.4 0.6 0.33 0.67 0.25 0.75}
 
