@@ -304,6 +304,28 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - not read
      - r22_eco_on_run19.rst
+   * - 23
+     - 7251bc1, release 1.0: ``make signoff`` from a clean clone with an empty build folder, 8 threads, sign-off at -j 8
+     - running (started 19:37 UTC on 27 December)
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - r23_release_1_0.rst
+   * - 24
+     - 7251bc1, ECO antenna and repair stages with the SRAM clock slew repair, on run 22's routed ECO database, 7 threads
+     - running (started 19:40 UTC on 27 December)
+     - -1.107 before repair (run 22's route stage)
+     - -13.80 before repair
+     - +0.052 before repair
+     - 0 (guides' global routing)
+     - 0 (router)
+     - not read yet
+     - not read yet
+     - r24_eco_memory_clock.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
 figures: its final database, signed off whole with
