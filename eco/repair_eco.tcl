@@ -10,14 +10,145 @@ source eco/memory_clock_slew.tcl
 # of its clock's mean, and memory clocks get no delay. An SRAM clock pin over its slew limit
 # gets a stronger tap buffer and, where that is not enough, a repeater along its route
 # (eco/memory_clock_slew.tcl), before the electrical repair would put a buffer beside it.
+#
+# The flow's round (resize_routed_round in flow/route_repair.tcl) routes again in detail with
+# every clock wire free, and the router then moves clock wires that no change touched. In
+# run 22 the first round moved the wire from u_cap_obs1 B_CLK's tap buffer, which no round
+# changed: its capacitance rose from 0.307 to 0.365 pF and the SRAM's clock came 0.225 ns
+# later, which took its lead from 0.435 to 0.231 ns (bounds 0.25 to 0.75 ns). The ECO's
+# round below is the flow's round with the clock wires held, as the route stage holds them:
+# only clock nets on a changed cell, or with a wire on Metal1 or Metal2 within 0.5 um of one,
+# are free. Where the router leaves violations beside a held wire, every clock wire is
+# released and the router runs again.
 set route_port_skew_target 0.5
+set clock_release_reach 0.5
+
+proc hold_clock_wires_except {changed} {
+  set released [clock_nets_near_cells $changed $::clock_release_reach]
+  set held {}
+  foreach net [clock_wire_nets] {
+    if {[lsearch -exact $released $net] >= 0} continue
+    set_wire_type $net FIXED
+    lappend held $net
+  }
+  puts "eco: [llength $held] clock nets held, [llength $released] released beside changed cells"
+  return $held
+}
+
+proc release_held_clock_wires {held} {
+  foreach net $held {
+    if {[$net getWire] ne "NULL"} {
+      set_wire_type $net ROUTED
+    }
+  }
+}
+
+proc changed_instances {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} continue
+    lappend changed $inst
+  }
+  return $changed
+}
+
+# Route in detail with the unchanged clock wires held; where violations are left, once more
+# with every clock wire free
+proc route_with_clock_wires_held {tag changed} {
+  global reports
+  set held [hold_clock_wires_except $changed]
+  detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+  release_held_clock_wires $held
+  set left [violation_count $reports/${tag}_drc.rpt]
+  if {$left} {
+    puts "eco: $tag $left violations left with clock wires held, routed again with every clock wire free"
+    detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "eco: $tag [violation_count $reports/${tag}_drc.rpt] violations left"
+  }
+}
+
+# The flow's resize round (resize_routed_round), step by step, with the clock wires held
+# while the changed nets are routed again
+proc eco_resize_round {tag {edits {}}} {
+  global reports route_repair_setup_margin route_hold_margin route_hold_iterations
+  set ::repair_tag $tag
+  set block [ord::get_db_block]
+  set before [instance_states]
+  global_route -start_incremental
+  if {$edits ne ""} {
+    uplevel #0 $edits
+  }
+  set resized [resize_electrical_drivers $tag]
+  repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::route_hold_floor} {
+    repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_iterations -verbose
+    mend_hold_endpoints
+  }
+  set outside [port_registers_outside $::route_port_skew_target]
+  if {$outside > 0} {
+    puts "repair: $tag $outside port register clocks beyond [format %.2f $::route_port_skew_target] ns"
+    delay_early_port_registers $::route_port_skew_target
+    advance_late_port_registers $::route_port_skew_target
+  }
+  legalize_changed $before
+  check_placement -verbose
+
+  # Remove the wires of every net on a changed cell, and route them again
+  set changed [changed_instances $before]
+  set dirty {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "repair: $tag resized $resized drivers, changed [llength $changed] instances, [dict size $dirty] nets to route again ($destroyed had wires)"
+  global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+  global_connect
+  route_with_clock_wires_held $tag $changed
+}
+
+# The flow's antenna rounds (repair_routed_antennas), with the clock wires held while the
+# router connects the new diodes
+proc eco_repair_antennas {tag rounds} {
+  global reports antenna_diode route_antenna_margin
+  for {set round 0} {$round < $rounds} {incr round} {
+    set limits [scale_antenna_limits [expr {1.0 - $route_antenna_margin / 100.0}]]
+    set violations [check_antennas -report_file $reports/route_antennas.txt]
+    puts "repair: $violations nets over [expr {100 - $route_antenna_margin}]% of the antenna limit, round $round"
+    if {$violations == 0} {
+      restore_antenna_limits $limits
+      break
+    }
+    set before [instance_states]
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin $route_antenna_margin
+    restore_antenna_limits $limits
+    global_connect
+    route_with_clock_wires_held ${tag}_antennas_$round [changed_instances $before]
+  }
+  set violations [check_antennas -report_file $reports/route_antennas.txt]
+  puts "repair: $violations antenna violations left at the kit's limits"
+}
+
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack eco_extracted_$round] setup_slack hold_slack
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "eco: eco_extracted_$round, $electrical slew and capacitance violations, [minutes] min"
   if {$setup_slack >= 0 && $hold_slack >= $route_hold_floor && $electrical == 0} break
-  resize_routed_round eco_extracted_$round [list repair_memory_clock_slew eco_extracted_$round]
-  repair_routed_antennas $route_antenna_rounds
+  eco_resize_round eco_extracted_$round [list repair_memory_clock_slew eco_extracted_$round]
+  eco_repair_antennas eco_extracted_$round $route_antenna_rounds
 }
 
 # Stop on any banned instance
