@@ -23,4 +23,29 @@ What changed since run 22
   (u_cap_obs0 B_CLK) and 0.576 ns (u_cap_obs1 A_CLK) with this repair; the bounds are
   0.25 to 0.75 ns.
 
+- Commit 46e5b06, made while the antenna stage ran and checked out in the clone before the
+  repair stage started, holds the clock wires during the ECO's resize and antenna rounds:
+  the router routes the changed nets with every clock wire fixed except those on a changed
+  cell or with a Metal1 or Metal2 wire within 0.5 um of one, as the route stage does, and
+  runs once more with every clock wire free where violations are left. Run 22's first
+  round had moved the wire from u_cap_obs1 B_CLK's tap buffer, which no change touched. Its
+  capacitance rose from 0.307 to 0.365 pF, and the clock came 0.225 ns later through the
+  buffer beside the pin. That took the pin's lead from 0.435 to 0.231 ns (read on run 22's
+  eco_routed and route databases with their extractions, slow corner). A session on run
+  22's eco_routed database fixed 2,431 of 2,436 clock wires and released them again in 2 s
+  each way, with every wire the same after.
+
+Run 22's stop, reproduced
+-------------------------
+
+The frozen repair stage, run again at one thread on a copy of run 22's route database,
+stopped with the same GRT-0703 after the same three removals. In a session of its own,
+removing one delay buffer of u_cap_obs1 B_CLK's tap chain
+(u_cap_obs1_u_macro_clk_core_delay_336887) with the global router in incremental mode
+stops with GRT-0703 as well, with or without the wires of its two nets destroyed first.
+The stop therefore comes from that chain, not from the three removals before it: the frozen
+repair stage walks on to u_cap_obs1 B_CLK, whose lead was 0.195 ns, and fails on its first
+removal. The ECO must therefore leave every SRAM lead within bounds, so that the frozen
+repair stage has no delay buffer to remove.
+
 Running; no figure is read yet.
