@@ -69,6 +69,111 @@ proc route_with_clock_wires_held {tag changed} {
   }
 }
 
+# An SRAM clock that comes too late loses delay buffers of its own tap chain in the ECO's
+# round, so that the frozen repair stage, which runs next, finds none to remove. That stage
+# removes them with the global router in incremental mode, and on run 22's repair database
+# the first removal from u_cap_obs1 B_CLK's chain stopped it with GRT-0703 ("No segment was
+# found in the routing that connects to the pin position"), with or without the two nets'
+# wires destroyed first. Removed before the incremental routing starts, with the merged
+# net's wire destroyed and its loads connected again inside it so that the global router
+# routes the net again, the same removal went through. The walk and the bounds are the
+# frozen stage's (flow/repair.tcl): up from the pin through single-load nets only, antenna
+# diodes not counted, while the lead is short of the plan by more than half the tolerance.
+proc eco_cell_pins_on_net {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco_removable_memory_delay {sta_pin} {
+  set net [[sta::sta_to_db_pin $sta_pin] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    if {$level > 0 && [eco_cell_pins_on_net $net] != 2} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::memory_delay_buffer && [string match *_delay_* [$inst getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc eco_late_memory_pins_with_delays {} {
+  set late 0
+  foreach entry [memory_clock_leads] {
+    lassign $entry name clock lead
+    if {$::memory_clock_lead - $lead > $::route_memory_lead_tolerance && [eco_removable_memory_delay [get_pins $name]] ne ""} {
+      incr late
+    }
+  }
+  return $late
+}
+
+# Remove the delay buffers, outside incremental global routing. Returns the pins that were
+# on each removed buffer's output, as instance and pin names.
+proc eco_advance_late_memory_pins {} {
+  set loads {}
+  foreach entry [memory_clock_leads] {
+    lassign $entry name clock lead
+    set sta_pin [get_pins $name]
+    while {$::memory_clock_lead - $lead > $::route_memory_lead_tolerance / 2} {
+      set delay [eco_removable_memory_delay $sta_pin]
+      if {$delay eq ""} break
+      set delay_name [$delay getName]
+      foreach iterm [[[$delay findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+      set cells [get_cells -quiet $delay_name]
+      if {[llength $cells] != 1} {
+        error "eco: memory clock delay buffer $delay_name not found"
+      }
+      remove_buffers $cells
+      set lead [expr {[mean_clock_arrival $clock slow] - [clock_pin_latency $sta_pin $clock slow]}]
+      puts "repair: $name delay buffer $delay_name removed ahead of the round, lead [format %.3f $lead] ns"
+    }
+  }
+  return $loads
+}
+
+# Inside incremental global routing: destroy the merged nets' wires and connect their loads
+# again, which marks the nets for the global router
+proc eco_reconnect_loads {loads tag} {
+  set block [ord::get_db_block]
+  foreach entry $loads {
+    lassign $entry inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $mterm_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {[llength $loads]} {
+    puts "repair: $tag [llength $loads] pins connected again after memory clock delay removals"
+    annotate_extracted $tag
+  }
+}
+
 # The flow's resize round (resize_routed_round), step by step, with the clock wires held
 # while the changed nets are routed again
 proc eco_resize_round {tag {edits {}}} {
@@ -76,7 +181,9 @@ proc eco_resize_round {tag {edits {}}} {
   set ::repair_tag $tag
   set block [ord::get_db_block]
   set before [instance_states]
+  set merged_loads [eco_advance_late_memory_pins]
   global_route -start_incremental
+  eco_reconnect_loads $merged_loads $tag
   if {$edits ne ""} {
     uplevel #0 $edits
   }
@@ -145,8 +252,9 @@ proc eco_repair_antennas {tag rounds} {
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack eco_extracted_$round] setup_slack hold_slack
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "eco: eco_extracted_$round, $electrical slew and capacitance violations, [minutes] min"
-  if {$setup_slack >= 0 && $hold_slack >= $route_hold_floor && $electrical == 0} break
+  set late_memories [eco_late_memory_pins_with_delays]
+  puts "eco: eco_extracted_$round, $electrical slew and capacitance violations, $late_memories late memory clock pins with a delay to remove, [minutes] min"
+  if {$setup_slack >= 0 && $hold_slack >= $route_hold_floor && $electrical == 0 && $late_memories == 0} break
   eco_resize_round eco_extracted_$round [list repair_memory_clock_slew eco_extracted_$round]
   eco_repair_antennas eco_extracted_$round $route_antenna_rounds
 }
