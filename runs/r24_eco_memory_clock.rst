@@ -48,4 +48,13 @@ repair stage walks on to u_cap_obs1 B_CLK, whose lead was 0.195 ns, and fails on
 removal. The ECO must therefore leave every SRAM lead within bounds, so that the frozen
 repair stage has no delay buffer to remove.
 
+Commit 0b0b690, also checked out before the repair stage started, gives the ECO's rounds
+that removal of their own: a late SRAM clock loses delay buffers of its tap chain before
+the round's incremental global routing starts, and the merged net's wire is destroyed and
+its loads connected again inside it, so that the global router routes it. A round also runs
+while such a pin is left. In a session on run 22's repair database, with its extraction,
+this removed three buffers from u_cap_obs0 B_CLK's chain (lead 0.008 to 0.425 ns) and two
+from u_cap_obs1 B_CLK's (0.195 to 0.422 ns), and the incremental global routing ended
+without an error. Detailed routing was not run in that session.
+
 Running; no figure is read yet.
