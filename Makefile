@@ -88,7 +88,7 @@ $(FLOW)/eco_antennas.odb: $(SUMS)/eco_antennas.odb.sum
 	/usr/bin/time -f 'eco_antennas %e s' -o $(LOGS)/eco_antennas.time $(OPENROAD) eco/antennas_eco.tcl 2>&1 | tee $(LOGS)/eco_antennas.log \
 	  | grep -E '^(eco|clock_wires|repair)[a-z_0-9]*:|ERROR'
 	cat $(LOGS)/eco_antennas.time
-$(SUMS)/route.odb.sum: eco/repair_eco.tcl eco/eco_session.tcl eco/memory_clock_slew.tcl eco/clock_wires.tcl $(KIT_UPDATE)/replacements.tcl \
+$(SUMS)/route.odb.sum: eco/repair_eco.tcl eco/eco_session.tcl eco/clock_wires.tcl $(KIT_UPDATE)/replacements.tcl \
   $(FLOW)/eco_antennas.odb flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl constraints/fpe_func.sdc \
   $(LAYOUT_CONFIG)
 $(FLOW)/route.odb: $(SUMS)/route.odb.sum

@@ -3,45 +3,25 @@
 
 set eco_session_input eco_antennas.odb
 source eco/eco_session.tcl
-source eco/memory_clock_slew.tcl
 
 # Repair timing on the extraction by resizing only, as flow/route.tcl does. The clock trees
 # stay as signed off: a port register clock moves only when it lies outside sign-off's window
-# of its clock's mean, and memory clocks get no delay. An SRAM clock pin over its slew limit
-# gets a stronger tap buffer and, where that is not enough, a repeater along its route
-# (eco/memory_clock_slew.tcl), before the electrical repair would put a buffer beside it.
+# of its clock's mean, and memory clocks get no delay.
 #
-# The flow's round (resize_routed_round in flow/route_repair.tcl) routes again in detail with
-# every clock wire free, and the router then moves clock wires that no change touched. In
-# run 22 the first round moved the wire from u_cap_obs1 B_CLK's tap buffer, which no round
-# changed: its capacitance rose from 0.307 to 0.365 pF and the SRAM's clock came 0.225 ns
-# later, which took its lead from 0.435 to 0.231 ns (bounds 0.25 to 0.75 ns). The ECO's
-# round below is the flow's round with the clock wires held, as the route stage holds them:
-# only clock nets on a changed cell, or with a wire on Metal1 or Metal2 within 0.5 um of one,
-# are free. Where the router leaves violations beside a held wire, every clock wire is
-# released and the router runs again.
+# An SRAM clock pin that the update puts over the SRAM's slew limit gets a buffer beside it
+# from the electrical repair, and its clock comes later (run 22: leads 0.007 and -0.155 ns
+# after the first round, bounds 0.25 to 0.75 ns). Routing again can also move a tap wire
+# that no change touched (run 22: u_cap_obs1 B_CLK, 0.435 to 0.231 ns). The ECO's round
+# takes delay out of such a pin's own tap chain instead (below).
+#
+# Two other remedies were tried in run 24 and left out. A repeater about halfway along the
+# tap wire's global route, after the strongest tap buffer, made u_cap_obs0 B_CLK about 1.7 ns
+# later once routed: the wires to and from the repeater came out at 0.89 and 0.35 pF, where
+# the whole net had been 0.31 pF. Holding every clock wire that no change touched, while the
+# router routed the changed nets, was tried in the same round: the moved clock leaf of
+# u_capture.beat_data[25] then came out at 0.72 pF (0.03 pF before) and 1.6 ns late, where
+# the same move without held wires had stayed within its window in run 22.
 set route_port_skew_target 0.5
-set clock_release_reach 0.5
-
-proc hold_clock_wires_except {changed} {
-  set released [clock_nets_near_cells $changed $::clock_release_reach]
-  set held {}
-  foreach net [clock_wire_nets] {
-    if {[lsearch -exact $released $net] >= 0} continue
-    set_wire_type $net FIXED
-    lappend held $net
-  }
-  puts "eco: [llength $held] clock nets held, [llength $released] released beside changed cells"
-  return $held
-}
-
-proc release_held_clock_wires {held} {
-  foreach net $held {
-    if {[$net getWire] ne "NULL"} {
-      set_wire_type $net ROUTED
-    }
-  }
-}
 
 proc changed_instances {before} {
   set block [ord::get_db_block]
@@ -52,21 +32,6 @@ proc changed_instances {before} {
     lappend changed $inst
   }
   return $changed
-}
-
-# Route in detail with the unchanged clock wires held; where violations are left, once more
-# with every clock wire free
-proc route_with_clock_wires_held {tag changed} {
-  global reports
-  set held [hold_clock_wires_except $changed]
-  detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
-  release_held_clock_wires $held
-  set left [violation_count $reports/${tag}_drc.rpt]
-  if {$left} {
-    puts "eco: $tag $left violations left with clock wires held, routed again with every clock wire free"
-    detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
-    puts "eco: $tag [violation_count $reports/${tag}_drc.rpt] violations left"
-  }
 }
 
 # An SRAM clock that comes too late loses delay buffers of its own tap chain in the ECO's
@@ -89,6 +54,19 @@ proc eco_cell_pins_on_net {net} {
   return $count
 }
 
+# A delay of the memory's own: the tree stage's delay buffers in front of the tap buffer
+# (*_delay_*), or the tree builder's balancing buffers (delaybuf_*), which the walk reaches
+# only on a chain that feeds this one pin. u_cap_obs1 A_CLK's tap has six of the second kind
+# and none of the first.
+proc eco_memory_delay {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq $::memory_delay_buffer && [string match *_delay_* $name]} {
+    return 1
+  }
+  return [expr {[string match sg13g2_buf_* $master] && [string match delaybuf_* $name]}]
+}
+
 proc eco_removable_memory_delay {sta_pin} {
   set net [[sta::sta_to_db_pin $sta_pin] getNet]
   for {set level 0} {$level < 4} {incr level} {
@@ -100,7 +78,7 @@ proc eco_removable_memory_delay {sta_pin} {
       return ""
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $::memory_delay_buffer && [string match *_delay_* [$inst getName]]} {
+    if {[eco_memory_delay $inst]} {
       return $inst
     }
     set input [$inst findITerm A]
@@ -174,8 +152,8 @@ proc eco_reconnect_loads {loads tag} {
   }
 }
 
-# The flow's resize round (resize_routed_round), step by step, with the clock wires held
-# while the changed nets are routed again
+# The flow's resize round (resize_routed_round), step by step, with the late SRAM clocks'
+# delay buffers removed ahead of it
 proc eco_resize_round {tag {edits {}}} {
   global reports route_repair_setup_margin route_hold_margin route_hold_iterations
   set ::repair_tag $tag
@@ -224,29 +202,7 @@ proc eco_resize_round {tag {edits {}}} {
   puts "repair: $tag resized $resized drivers, changed [llength $changed] instances, [dict size $dirty] nets to route again ($destroyed had wires)"
   global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
   global_connect
-  route_with_clock_wires_held $tag $changed
-}
-
-# The flow's antenna rounds (repair_routed_antennas), with the clock wires held while the
-# router connects the new diodes
-proc eco_repair_antennas {tag rounds} {
-  global reports antenna_diode route_antenna_margin
-  for {set round 0} {$round < $rounds} {incr round} {
-    set limits [scale_antenna_limits [expr {1.0 - $route_antenna_margin / 100.0}]]
-    set violations [check_antennas -report_file $reports/route_antennas.txt]
-    puts "repair: $violations nets over [expr {100 - $route_antenna_margin}]% of the antenna limit, round $round"
-    if {$violations == 0} {
-      restore_antenna_limits $limits
-      break
-    }
-    set before [instance_states]
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin $route_antenna_margin
-    restore_antenna_limits $limits
-    global_connect
-    route_with_clock_wires_held ${tag}_antennas_$round [changed_instances $before]
-  }
-  set violations [check_antennas -report_file $reports/route_antennas.txt]
-  puts "repair: $violations antenna violations left at the kit's limits"
+  detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
@@ -255,8 +211,8 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
   set late_memories [eco_late_memory_pins_with_delays]
   puts "eco: eco_extracted_$round, $electrical slew and capacitance violations, $late_memories late memory clock pins with a delay to remove, [minutes] min"
   if {$setup_slack >= 0 && $hold_slack >= $route_hold_floor && $electrical == 0 && $late_memories == 0} break
-  eco_resize_round eco_extracted_$round [list repair_memory_clock_slew eco_extracted_$round]
-  eco_repair_antennas eco_extracted_$round $route_antenna_rounds
+  eco_resize_round eco_extracted_$round
+  repair_routed_antennas $route_antenna_rounds
 }
 
 # Stop on any banned instance

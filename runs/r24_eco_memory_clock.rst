@@ -57,4 +57,60 @@ this removed three buffers from u_cap_obs0 B_CLK's chain (lead 0.008 to 0.425 ns
 from u_cap_obs1 B_CLK's (0.195 to 0.422 ns), and the incremental global routing ended
 without an error. Detailed routing was not run in that session.
 
-Running; no figure is read yet.
+Antenna stage
+-------------
+
+The antenna stage (eco/antennas_eco.tcl) took 8,126 s at 7 threads. It routed on the 28
+violations that the route stage had left, read the update before any repair with the same
+figures as run 22 (setup -1.107 ns, TNS -13.80 ns, hold +0.052 ns; leads 0.401 to 0.738 ns)
+and repaired antennas in three rounds (175, 25 and 2 nets), one violation left at the kit's
+limits, as in run 22.
+
+Repair stage, first round
+-------------------------
+
+The first reading (eco_extracted_0) was run 22's: setup -1.060 ns, 129 slew and capacitance
+violations, no late SRAM clock. The round then gave both tap buffers sg13g2_buf_16 and put a
+repeater at 0.40 of u_cap_obs0 B_CLK's 2,279 um global route and at 0.50 of u_cap_obs1
+A_CLK's 1,451 um, with leads of 0.515 and 0.576 ns on the extraction and estimated new
+wires. The electrical repair buffered no SRAM clock pin. It resized 66 drivers and buffered
+3 loads, the late port register u_capture.beat_data[25] moved to another clock leaf as in
+run 22, and legalization moved the second repeater 63.5 um. The router ran with 2,196 clock
+wires held and 148 released; it ended without violations, and the antenna round that
+followed added 13 diodes.
+
+The second reading (eco_extracted_1, slow corner unless named)::
+
+    eco_extracted_1: tns_setup -31.352
+    eco_extracted_1: tns_hold -23.048
+    eco_extracted_1: slow clk_core setup_slack -2.045
+    eco_extracted_1: slow clk_core hold_slack -1.496
+    eco_extracted_1: fast clk_core hold_slack -1.252
+    eco_extracted_1: slow clk_cap port_register_offset 1.616 OUTSIDE 0.500 u_capture.beat_data[25]$_DFF_P_/CLK
+    eco_extracted_1: slow clk_core memory_lead -1.229 u_cap_obs0.u_macro/B_CLK
+    eco_extracted_1: slow clk_cap memory_lead -0.355 u_cap_obs1.u_macro/A_CLK
+    eco_extracted_1: slow clk_core memory_lead 0.467 u_cap_obs1.u_macro/B_CLK
+
+Total capacitance of the nets concerned in the extraction's SPEF, before the round
+(eco_extracted_0) and after it (eco_extracted_1), in the file's units (1.12 pF at the slow
+corner)::
+
+    net                                   before   after
+    u_cap_obs0_u_macro_clk_core_clock     0.308    0.889   (tap buffer to repeater)
+    memory_repeater net of u_cap_obs0     -        0.345   (repeater to B_CLK)
+    u_cap_obs1_u_macro_clk_cap_clock      0.320    0.429   (tap buffer to repeater)
+    memory_repeater net of u_cap_obs1     -        0.255   (repeater to A_CLK)
+    clknet_2_1_0_clk_cap_regs             0.032    0.722   (beat_data[25]'s new leaf)
+    clknet_3_2_0_clk_cap_regs             0.380    0.015   (its old leaf)
+
+Each rerouted clock net came out far longer than the net it replaced: the tap wire to the
+first repeater, at 40% of the route, had nearly three times the capacitance of the whole
+net before. The same move of beat_data[25] in run 22, without held clock wires, stayed
+within its window (0.311 ns at the slow corner for the worst port register of clk_cap).
+Whether the global router or the detailed router made the detours was not read: the
+database of this state was not written.
+
+u_cap_obs1 B_CLK kept its lead (0.467 ns) under the held wires, and the ECO's own removal
+took all six delay buffers out of u_cap_obs0 B_CLK's chain ahead of the second round. The
+second round was stopped in its detailed routing at 00:00 UTC on 28 December, since its
+start was already outside every bound. Run 24 has no route database, views or sign-off.
