@@ -316,16 +316,27 @@ fast corner. Each run that decided something has a record beside this table.
      - not read yet
      - r23_release_1_0.rst
    * - 24
-     - 7251bc1, ECO antenna and repair stages with the SRAM clock slew repair, on run 22's routed ECO database, 7 threads
-     - running (started 19:40 UTC on 27 December)
-     - -1.107 before repair (run 22's route stage)
-     - -13.80 before repair
-     - +0.052 before repair
+     - 7251bc1 (antenna stage), 0b0b690 (repair stage), on run 22's routed ECO database, 7 threads
+     - ECO antenna stage done; repair stage stopped in its second round: the repeaters and held clock wires of the first round put u_cap_obs0 B_CLK 1.7 ns late
+     - -1.107 before repair, -2.045 after the first round
+     - -13.80 before repair, -31.35 after
+     - +0.052 before repair, -1.252 after
      - 0 (guides' global routing)
      - 0 (router)
-     - not read yet
-     - not read yet
+     - not read
+     - not read
      - r24_eco_memory_clock.rst
+   * - 25
+     - d8cc7a4, ECO repair stage and later stages on run 24's antenna database, 7 threads
+     - running (started 00:02 UTC on 28 December)
+     - -1.060 at the repair stage's first reading (run 24's)
+     - not read yet
+     - not read yet
+     - 0 (guides' global routing)
+     - not read yet
+     - not read yet
+     - not read yet
+     - r25_eco_delay_removal.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
 figures: its final database, signed off whole with
