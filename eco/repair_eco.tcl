@@ -90,11 +90,53 @@ proc eco_removable_memory_delay {sta_pin} {
   return ""
 }
 
+# Where the chain above a late pin has no delay of its own, its tap buffer can take its clock
+# from one buffer higher up a chain of the tree builder's balancing buffers, which it shares
+# with a register branch: the tap's input moves to that buffer's input net, and the branch
+# keeps the buffer. u_cap_obs1 A_CLK's tap hangs on delaybuf_15_clk_cap, the last of six
+# such buffers, beside clkbuf_regs_6_clk_cap. Returns the tap buffer, its input net and the
+# net above, or "".
+proc eco_tap_move {sta_pin} {
+  set net [[sta::sta_to_db_pin $sta_pin] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set input_net [$input getNet]
+    if {[eco_cell_pins_on_net $input_net] == 2} {
+      set net $input_net
+      continue
+    }
+    set above [$input_net getFirstOutput]
+    if {$above eq "NULL"} {
+      return ""
+    }
+    set buffer [$above getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || ![string match delaybuf_* [$buffer getName]]} {
+      return ""
+    }
+    set buffer_input [$buffer findITerm A]
+    if {$buffer_input eq "NULL" || [$buffer_input getNet] eq "NULL"} {
+      return ""
+    }
+    return [list $inst $input_net [$buffer_input getNet]]
+  }
+  return ""
+}
+
 proc eco_late_memory_pins_with_delays {} {
   set late 0
   foreach entry [memory_clock_leads] {
     lassign $entry name clock lead
-    if {$::memory_clock_lead - $lead > $::route_memory_lead_tolerance && [eco_removable_memory_delay [get_pins $name]] ne ""} {
+    set sta_pin [get_pins $name]
+    if {$::memory_clock_lead - $lead > $::route_memory_lead_tolerance &&
+        ([eco_removable_memory_delay $sta_pin] ne "" || [eco_tap_move $sta_pin] ne "")} {
       incr late
     }
   }
@@ -110,7 +152,24 @@ proc eco_advance_late_memory_pins {} {
     set sta_pin [get_pins $name]
     while {$::memory_clock_lead - $lead > $::route_memory_lead_tolerance / 2} {
       set delay [eco_removable_memory_delay $sta_pin]
-      if {$delay eq ""} break
+      if {$delay eq ""} {
+        set move [eco_tap_move $sta_pin]
+        if {$move eq ""} break
+        lassign $move tap old_net new_net
+        set tap_input [$tap findITerm A]
+        $tap_input disconnect
+        $tap_input connect $new_net
+        lappend loads [list [$tap getName] A]
+        foreach iterm [$old_net getITerms] {
+          if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+            lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            break
+          }
+        }
+        set lead [expr {[mean_clock_arrival $clock slow] - [clock_pin_latency $sta_pin $clock slow]}]
+        puts "repair: $name tap buffer [$tap getName] moved from [$old_net getName] to [$new_net getName] ahead of the round, lead [format %.3f $lead] ns"
+        continue
+      }
       set delay_name [$delay getName]
       foreach iterm [[[$delay findITerm X] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
