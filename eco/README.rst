@@ -90,15 +90,27 @@ its own, on a copy without signal wires, and its routes become the guides of eve
 The changed nets are then routed in detail, and the clock wires are released again before
 the database is written.
 
-``eco/repair_eco.tcl`` writes ``route.odb`` in a new session. Where the route stage
-stopped with violations, it routes on with every clock wire free. It measures the update on
-the extraction with the updated rules before any repair (``reports/eco_replaced_clocks.txt``),
-then repairs antennas and repairs timing by resizing only, in the rounds of
-``flow/route_repair.tcl`` that the flow's route stage uses. It edits a clock tree only where
-sign-off requires it: a port register clock is moved only when it lies outside sign-off's
-window of 0.5 ns from its clock's mean, and memory clocks get no delay. It fails on any banned instance, and reports
-the clock cells and wires that changed against the frozen database and how many nets that
-the update did not touch were routed again.
+``eco/antennas_eco.tcl`` writes ``eco_antennas.odb`` in a new session. Where the route
+stage stopped with violations, it routes on with every clock wire free. It measures the
+update on the extraction with the updated rules before any repair
+(``reports/eco_replaced_clocks.txt``) and repairs antennas in the rounds of
+``flow/route_repair.tcl``. ``eco/repair_eco.tcl`` then writes ``route.odb`` in a session of
+its own, so that a run stopped there starts again from the antenna stage's database. It
+repairs timing by resizing only, in the flow's resize rounds (``resize_routed_round`` of
+``flow/route_repair.tcl``, written out step by step in the script). It edits a clock tree
+only where sign-off or the SRAM lead bounds require it: a port register clock is moved only
+when it lies outside sign-off's window of 0.5 ns from its clock's mean, memory clocks get no
+delay, and an SRAM clock that comes more than 0.125 ns short of its planned 0.5 ns lead
+gets delay out of its own tap chain ahead of the round. The removal walks up from the pin
+through nets with one load (antenna diodes not counted) and removes the tree stage's delay
+buffers (``*_delay_*``) or the tree builder's balancing buffers (``delaybuf_*``) met there;
+where the chain above the tap buffer is shared with a register branch, the tap buffer's
+input moves one balancing buffer up that chain instead. Both are done before the round's
+incremental global routing starts, and the merged or moved nets are marked for it by
+connecting their loads again inside it, since the same removal inside it stopped the global
+router with GRT-0703 (runs/r24_eco_memory_clock.rst). It fails on any banned instance, and
+reports the clock cells and wires that changed against the frozen database and how many
+nets that the update did not touch were routed again.
 
 The stages after it are the flow's own (``flow/repair.tcl``, ``flow/antennas.tcl``,
 ``flow/finish.tcl`` and the views), run with ``PDK_ROOT`` leading to
