@@ -72,9 +72,12 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - Run 19 was resumed at later commits after fixes in the route and repair stages (EST-0104
   after database reconnections, port register moves that incremental global routing made
   worse, an SRAM clock pin made late by an electrical buffer), so it was not one
-  uninterrupted `make signoff`; that run is still to be made from a clean checkout. Its
-  thread count was 10 through global routing and 11 after, so a rebuild at one count is not
-  bound to repeat the database to the last digit.
+  uninterrupted `make signoff`. Release 1.0's run (run 23, runs/r23_release_1_0.rst) is
+  that run: `make signoff` from a fresh clone with an empty build folder at 8 threads,
+  started at 7251bc1, with the checkout moved to 8ef5ec8 before its ECO stages (only ECO
+  files differ). Its frozen stages through the repair stage read run 19's slack figures
+  (setup +0.219 ns, hold +0.083 ns on the flow's extraction). It runs longer than one
+  working period of the machine, so make resumes it after an interruption.
 - Setup on run 19 is +0.315 ns, under the 0.4 ns reserve for the kit update, which the
   ECO's own repair must answer. Hold is +0.098 ns at the fast corner, and the worst
   capacitance 299.5 fF against 300.
@@ -86,26 +89,28 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - The tree stage now inserts about 990 hold cells (run 15: 87), mostly on scan data
   inputs, because halving the spread gives more neighbouring chain flops a small positive
   skew.
-- The kit-update ECO is not signed off (signoff/pending keeps run 13's rows). Its script
+- The kit-update ECO is not signed off (signoff/pending keeps run 22's figures). Its script
   replaces the banned cells, keeps the clock nets' routes where no changed cell lies
   within 0.5 um of them, routes only the changed nets on guides from a global routing of
   the whole design in an OpenROAD run of its own, and a check fails on any banned instance
-  left. Run 22 (runs/r22_eco_on_run19.rst) runs it on run 19's final database: routed in
+  left. Run 22 (runs/r22_eco_on_run19.rst) ran it on run 19's final database: routed in
   164 minutes at 12 threads, 9,751 untouched nets routed again, 768 of 2,436 clock nets
   with changed wires, and setup -1.107 ns (TNS -13.80 ns) before repair on the updated
-  kit. On run 17's database, incremental global routing of the changed nets had read
-  -9.174 ns (run 20, runs/r20_eco_incremental_trial.rst) against -1.091 ns with the
-  guides (run 21, runs/r21_eco_guides_trial.rst). Resizing took run 22 to -0.115 ns in
-  its first round. The same round buffered u_cap_obs0 B_CLK and u_cap_obs1 A_CLK, which
-  the update put over the SRAM's 0.595 ns slew limit (run 19's sign-off had 28 ps of
-  margin at u_cap_obs0 B_CLK). Each SRAM clock then came 0.39 to 0.55 ns later, outside
-  the lead bounds, and u_cap_obs1's inputs missed hold by 0.247 ns. The electrical repair
-  needs another remedy at SRAM clock pins. After the ECO's repair stage (3.9 hours at 14
-  threads; it routes again in detail after each antenna and timing round) setup was
-  -0.364 ns with 20 slew and capacitance violations. The frozen repair stage, which runs
-  next in the ECO's folder, then removed three delay buffers of u_cap_obs0 B_CLK's tap
-  chain and stopped with GRT-0703 in the global router. Run 22 therefore has no views and
-  no sign-off.
+  kit. Resizing took it to -0.115 ns in its first round. The same round buffered
+  u_cap_obs0 B_CLK and u_cap_obs1 A_CLK, which the update put over the SRAM's 0.595 ns
+  slew limit, and their clocks came 0.39 to 0.55 ns later, outside the lead bounds (0.25
+  to 0.75 ns). The frozen repair stage, next in the ECO's folder, then stopped with
+  GRT-0703 while it removed delay buffers from two SRAM clock tap chains; the stop was
+  reproduced on one removal from u_cap_obs1 B_CLK's chain. Run 24
+  (runs/r24_eco_memory_clock.rst) tried a stronger tap buffer with a repeater halfway
+  along each of the two tap wires, and clock wires held while the changed nets were
+  routed. Its first round made u_cap_obs0 B_CLK 1.7 ns late and a moved port register
+  leaf 1.6 ns late (hold -1.496 ns), and it was stopped. The ECO now lets the electrical
+  repair buffer such a pin and takes delay out of the pin's own tap chain ahead of the
+  next round, before the round's incremental global routing, which on run 22's repair
+  database brought all four late pins back to 0.40 to 0.42 ns without the router's error
+  (routing not run there). Run 25 (runs/r25_eco_delay_removal.rst) runs the repair stage
+  this way; the tap buffer move for u_cap_obs1 A_CLK came after it started.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
 - The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
