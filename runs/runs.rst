@@ -305,15 +305,15 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - r22_eco_on_run19.rst
    * - 23
-     - 7251bc1, release 1.0: ``make signoff`` from a clean clone with an empty build folder, 8 threads, sign-off at -j 8
-     - running (started 19:37 UTC on 27 December)
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
+     - 7251bc1 (checkout moved to 8ef5ec8 before the ECO), release 1.0: ``make signoff`` from a clean clone with an empty build folder, 8 threads, sign-off at -j 8
+     - frozen part: SIGNOFF PASS (30 checks) and own checks passed, final database the same as run 19's; ECO part stopped in its route stage, to be resumed
+     - +0.315
+     - 0.00
+     - +0.098
+     - 0 (global routing)
+     - 0 (router)
+     - 78,213 placed
+     - 1,187,058
      - r23_release_1_0.rst
    * - 24
      - 7251bc1 (antenna stage), 0b0b690 (repair stage), on run 22's routed ECO database, 7 threads
