@@ -11,37 +11,38 @@ SRAMs, an AXI4-Lite register port and three clocks.
 
 ## Targets and measured results
 
-The frozen block is signed off on run 19 (runs/r19_rebuild.rst): a rebuild of the frozen
-RTL from a clean clone with an empty build folder, to GDS and views by make, at commit
-b4cdc70. The whole sign-off command (`signoff run signoff/fpe.toml -j 8 --record`) ended
-SIGNOFF PASS with 29 checks on its final database (runs/signoff.csv), and the own checks
-passed. The build was resumed at later commits after fixes in the route and repair
-stages; at b4cdc70 make found every earlier stage current by its input sums. The stages
-through global routing ran at 10 threads and the later ones at 11. The kit-update ECO is
-not signed off; its figures below come from run 22, the ECO on run 19's final database
-(runs/r22_eco_on_run19.rst), on the flow's own extraction, before repair and after the
-first resize round; the sign-off command has not run on it yet. The RTL is frozen at commit 758c321.
+The frozen block is signed off on run 23 (runs/r23_release_1_0.rst), release 1.0's run:
+one `make signoff` from a fresh clone of commit 7251bc1 with an empty build folder, at 8
+threads, took the frozen RTL to GDS and views and ended SIGNOFF PASS with 30 checks on
+signoff/fpe.toml, and the own checks passed. Its final database and netlist are byte for
+byte those of run 19 (runs/r19_rebuild.rst, b4cdc70, SIGNOFF PASS with 29 checks), a
+rebuild that had been resumed at later commits, so every frozen figure below is the same
+in both; runs/signoff.csv holds run 19's record. The kit-update ECO is not signed off: run
+23's ECO part has not run yet, and the figures below come from run 22, the ECO on run 19's
+final database (runs/r22_eco_on_run19.rst), on the flow's own extraction, before repair and
+after the first resize round; the sign-off command has not run on it yet. The RTL is frozen
+at commit 758c321.
 
-| Target | Specification | Frozen block, run 19 (b4cdc70) | Kit-update ECO, run 22 (b8cfeec) | Source |
+| Target | Specification | Frozen block, run 23 (7251bc1), same as run 19 (b4cdc70) | Kit-update ECO, run 22 (b8cfeec) | Source |
 |---|---|---|---|---|
 | Row throughput | at most 76 cycles a row | 76 | same RTL | bench, run 19's whole sign-off |
 | 512-row solve | under 40,000 cycles | 39,343 | same RTL | same |
 | Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | same RTL | scripts/check_targets.tcl |
-| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | before repair: -1.107 ns, TNS -13.80 ns, a loss of 1.326 ns on the flow's own extraction (+0.219 to -1.107); -0.115 ns after the first resize round, -0.364 ns (TNS -2.50 ns) after the second | run 19 whole sign-off; runs/r22_eco_on_run19.rst |
+| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | before repair: -1.107 ns, TNS -13.80 ns, a loss of 1.326 ns on the flow's own extraction (+0.219 to -1.107); -0.115 ns after the first resize round, -0.364 ns (TNS -2.50 ns) after the second | runs 23 and 19, sign-off; runs/r22_eco_on_run19.rst |
 | Hold, extracted | met at every corner | +0.098 ns at the fast corner (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23]) | before repair +0.052 ns; after the first round -0.247 ns at clk_cap (u_cap_obs1 inputs) | same |
-| Slew and capacitance | within Liberty and SDC limits | within (worst 299.5 fF against 300); clock slew 117.3 ps against 150 | not measured after repair | run 19 whole sign-off |
+| Slew and capacitance | within Liberty and SDC limits | within (worst 299.5 fF against 300); clock slew 117.3 ps against 150 | not measured after repair | runs 23 and 19, sign-off |
 | Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.225, clk_cap 0.399, clk_axi 0.058 ns | before repair: clk_core 0.322, clk_cap 0.490, clk_axi 0.050 ns (flow's figures) | same |
-| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | before repair 0.401 to 0.738 ns; after the first round 0.007 ns (u_cap_obs0 B_CLK) and -0.155 ns (u_cap_obs1 A_CLK), outside, from slew buffers at the pins | `make own-checks`, run 19 |
-| Clock register spread (own check, slow corner) | no target | clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns (run 17: 1.17, 0.60, 0.10) | before repair: clk_core 0.937, clk_cap 0.896 ns (flow's figures) | `make own-checks`, run 19 |
-| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | routed clean after 28 violations left by the route stage; DRC and LVS not run yet | run 19 whole sign-off |
-| Power and IR drop | within 2% per rail | 101.1 mW; 0.084% (VDD) | not run | run 19 |
+| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | before repair 0.401 to 0.738 ns; after the first round 0.007 ns (u_cap_obs0 B_CLK) and -0.155 ns (u_cap_obs1 A_CLK), outside, from slew buffers at the pins | `make own-checks`, runs 23 and 19 |
+| Clock register spread (own check, slow corner) | no target | clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns (run 17: 1.17, 0.60, 0.10) | before repair: clk_core 0.937, clk_cap 0.896 ns (flow's figures) | `make own-checks`, runs 23 and 19 |
+| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | routed clean after 28 violations left by the route stage; DRC and LVS not run yet | runs 23 and 19, sign-off |
+| Power and IR drop | within 2% per rail | 101.1 mW; 0.084% (VDD) | not run | runs 23 and 19 |
 | Banned cells after the update | none | 13,850 in the frozen database (by design) | checked by `make eco-banned` | eco/check_banned.tcl |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | same RTL | run 19 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | same RTL | run 19 |
-| Crossings, structure, equivalence, gate-level bench | pass | pass; bench 22 of 22 | not run | run 19 |
-| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 13 targets) | not run | `make own-checks`, run 19 |
-| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized, 78,213 placed without fill | | run 19, `signoff` size |
-| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.0% final | kept | run 19 |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | same RTL | runs 23 and 19 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | same RTL | runs 23 and 19 |
+| Crossings, structure, equivalence, gate-level bench | pass | pass; bench 22 of 22 | not run | runs 23 and 19 |
+| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 13 targets) | not run | `make own-checks`, runs 23 and 19 |
+| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized, 78,213 placed without fill | | runs 23 and 19, `signoff` size |
+| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.0% final | kept | runs 23 and 19 |
 | Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | same RTL | model/accuracy.txt |
 
 The frozen design synthesizes to 60,211 logic cells and places 78,213 cells without fill
@@ -60,25 +61,21 @@ Closed: specification, interface and integration documents with the review table
 bit-exact model and float64 accuracy study; schedule generator; full RTL, frozen;
 self-checking testbench (eleven runs, every coefficient bit-exact against the model);
 constraints by mode; flow from synthesis through detailed routing with 16 scan chains,
-antenna repair, fill, GDS and hand-off views; sign-off of the frozen block on run 19, a
-rebuild from a clean clone by the committed flow (SIGNOFF PASS, 29 checks, own checks
-passed; run 17 before it was signed off on a database assembled from two builds);
+antenna repair, fill, GDS and hand-off views; sign-off of the frozen block by one `make
+signoff` from a clean clone (run 23 at 7251bc1: SIGNOFF PASS, 30 checks, own checks
+passed; the same database as run 19's, which had been resumed at later commits);
 kit-update views; the project's own checks (scan shift,
 four-state reset simulation and the targets that signoff does not measure); CI with
 coverage, about 8 minutes on a clean clone (453 s measured at reduced thread counts).
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
-- Run 19 was resumed at later commits after fixes in the route and repair stages (EST-0104
-  after database reconnections, port register moves that incremental global routing made
-  worse, an SRAM clock pin made late by an electrical buffer), so it was not one
-  uninterrupted `make signoff`. Release 1.0's run (run 23, runs/r23_release_1_0.rst) is
-  that run: `make signoff` from a fresh clone with an empty build folder at 8 threads,
-  started at 7251bc1, with the checkout moved to 8ef5ec8 before its ECO stages (only ECO
-  files differ). Its frozen stages through the repair stage read run 19's slack figures
-  (setup +0.219 ns, hold +0.083 ns on the flow's extraction). It runs longer than one
-  working period of the machine, so make resumes it after an interruption.
-- Setup on run 19 is +0.315 ns, under the 0.4 ns reserve for the kit update, which the
+- Release 1.0's run (run 23) has signed off the frozen part only. It started at 7251bc1,
+  and its checkout moved to 8ef5ec8 while the frozen part ran (only ECO files and records
+  differ). Its ECO part was stopped by hand in the ECO's route stage to free the threads
+  for the ECO trials, runs 25 and 26, and resumes with `make signoff-eco` in the same clone.
+  The whole run is longer than one working period of the machine.
+- Setup on runs 23 and 19 is +0.315 ns, under the 0.4 ns reserve for the kit update, which the
   ECO's own repair must answer. Hold is +0.098 ns at the fast corner, and the worst
   capacitance 299.5 fF against 300.
 - Port registers of clk_cap depend on how each global routing routes the clk_cap tree.
