@@ -337,6 +337,17 @@ fast corner. Each run that decided something has a record beside this table.
      - not read yet
      - not read yet
      - r25_eco_delay_removal.rst
+   * - 26
+     - 8ef5ec8, ECO repair stage and later stages on a copy of run 24's antenna database, 8 threads
+     - running (started 01:06 UTC on 28 December)
+     - -1.060 at the repair stage's first reading (run 24's)
+     - not read yet
+     - not read yet
+     - 0 (guides' global routing)
+     - not read yet
+     - not read yet
+     - not read yet
+     - r26_eco_tap_move.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
 figures: its final database, signed off whole with
