@@ -80,16 +80,8 @@ $(FLOW)/eco_routed.odb: $(SUMS)/eco_routed.odb.sum
 	/usr/bin/time -f 'eco_route %e s' -o $(LOGS)/eco_route.time $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(LOGS)/eco_route.log \
 	  | grep -E '^(eco|swap|clock_wires):|ERROR'
 	cat $(LOGS)/eco_route.time
-$(SUMS)/eco_antennas.odb.sum: eco/antennas_eco.tcl eco/eco_session.tcl eco/clock_wires.tcl $(KIT_UPDATE)/replacements.tcl \
-  $(FLOW)/eco_routed.odb flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl constraints/fpe_func.sdc \
-  $(LAYOUT_CONFIG)
-$(FLOW)/eco_antennas.odb: $(SUMS)/eco_antennas.odb.sum
-	mkdir -p $(LOGS)
-	/usr/bin/time -f 'eco_antennas %e s' -o $(LOGS)/eco_antennas.time $(OPENROAD) eco/antennas_eco.tcl 2>&1 | tee $(LOGS)/eco_antennas.log \
-	  | grep -E '^(eco|clock_wires|repair)[a-z_0-9]*:|ERROR'
-	cat $(LOGS)/eco_antennas.time
 $(SUMS)/route.odb.sum: eco/repair_eco.tcl eco/eco_session.tcl eco/clock_wires.tcl $(KIT_UPDATE)/replacements.tcl \
-  $(FLOW)/eco_antennas.odb flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl constraints/fpe_func.sdc \
+  $(FLOW)/eco_routed.odb flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl constraints/fpe_func.sdc \
   $(LAYOUT_CONFIG)
 $(FLOW)/route.odb: $(SUMS)/route.odb.sum
 	mkdir -p $(LOGS)

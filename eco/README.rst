@@ -90,13 +90,13 @@ its own, on a copy without signal wires, and its routes become the guides of eve
 The changed nets are then routed in detail, and the clock wires are released again before
 the database is written.
 
-``eco/antennas_eco.tcl`` writes ``eco_antennas.odb`` in a new session. Where the route
-stage stopped with violations, it routes on with every clock wire free. It measures the
-update on the extraction with the updated rules before any repair
-(``reports/eco_replaced_clocks.txt``) and repairs antennas in the rounds of
-``flow/route_repair.tcl``. ``eco/repair_eco.tcl`` then writes ``route.odb`` in a session of
-its own, so that a run stopped there starts again from the antenna stage's database. It
-repairs timing by resizing only, in the flow's resize rounds (``resize_routed_round`` of
+``eco/repair_eco.tcl`` writes ``route.odb`` in a new session. Where the route stage
+stopped with violations, it routes on with every clock wire free. It measures the update on
+the extraction with the updated rules before any repair (``reports/eco_replaced_clocks.txt``)
+and repairs antennas in the rounds of ``flow/route_repair.tcl``. Runs 24 and 25 split this
+stage into two sessions, antennas first, and their first resize round then routed clock nets
+far longer than run 22 had in one session (runs/r25_eco_delay_removal.rst), so it is one
+session again. It repairs timing by resizing only, in the flow's resize rounds (``resize_routed_round`` of
 ``flow/route_repair.tcl``, written out step by step in the script). It edits a clock tree
 only where sign-off or the SRAM lead bounds require it: a port register clock is moved only
 when it lies outside sign-off's window of 0.5 ns from its clock's mean, memory clocks get no

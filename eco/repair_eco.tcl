@@ -1,8 +1,34 @@
-# Kit update ECO, repair stage: timing repaired at the new capacitance on the antenna stage's
-# database (eco/antennas_eco.tcl)
+# Kit update ECO, routing finished and timing repaired at the new capacitance
+#
+# One session, as in run 22. Runs 24 and 25 split it into an antenna stage and a repair stage
+# of their own, each a new session on the other's database. In both, the first resize round's
+# routing gave rerouted clock nets several times their earlier capacitance (u_cap_obs0
+# B_CLK's tap wire 0.31 to 0.89 pF in run 24; the design's wire 35 mm longer than run 22's
+# after the same round's first routing pass in run 25, 28 mm of it on Metal5), and u_cap_obs0
+# B_CLK's clock came 1.7 to 2.3 ns late, where run 22, with the same changes in one session,
+# read it 0.39 ns late. The split and the thread count (7, against 14 in run 22) were
+# common to both runs; the frozen flow gave the same database at 8 threads as at 10 and 11.
+# In run 22 the antenna repair, whose routing source is the detailed wires, had run in the
+# session before the first round's incremental global routing. Which of the routers made
+# the detours was not read.
 
-set eco_session_input eco_antennas.odb
+set eco_session_input eco_routed.odb
 source eco/eco_session.tcl
+
+# Route on where the route stage stopped with violations, on the guides that it wrote. Every
+# clock wire is free in this session, so the router can move one that a violation names.
+set left [violation_count $reports/eco_drc.rpt]
+if {$left} {
+  detailed_route -output_drc $reports/eco_drc_finished.rpt -droute_end_iter 64 -verbose 1
+  puts "eco: $left violations of the route stage routed on, [violation_count $reports/eco_drc_finished.rpt] left, [minutes] min"
+}
+
+# Measure the update before any repair, on the extraction with the updated rules
+read_routed_slack eco_replaced
+puts "eco: update measured, [minutes] min"
+
+# Repair the antennas of the new wires
+repair_routed_antennas $route_antenna_rounds
 
 # Repair timing on the extraction by resizing only, as flow/route.tcl does. The clock trees
 # stay as signed off: a port register clock moves only when it lies outside sign-off's window

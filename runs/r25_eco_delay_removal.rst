@@ -11,4 +11,39 @@ the ECO's own removal of delay buffers from a late SRAM clock's tap chain ahead 
 (run 24 record), which now also takes the tree builder's balancing buffers where their chain
 feeds that one pin. It has no repeater and holds no clock wire.
 
-Running; no figure is read yet.
+First round
+-----------
+
+The first reading (eco_extracted_0) was run 22's and run 24's (setup -1.060 ns, 129 slew and
+capacitance violations, no late SRAM clock). The round then did what run 22's first round
+did, with the same counts: 72 drivers resized (u_cap_obs0 B_CLK's and u_cap_obs1 A_CLK's
+tap buffers to sg13g2_buf_16 among them), buffers beside those two SRAM clock pins, the late
+port register u_capture.beat_data[25] moved to another clock leaf, 224 instances changed
+and 1,015 nets to route again. After the first pass of its detailed routing the design held
+6,592,540 um of wire, against 6,557,510 um in run 22 after the same pass (Metal5 691,374
+against 662,986 um). The second reading (eco_extracted_1, slow corner unless named)::
+
+    eco_extracted_1: tns_setup -44.475
+    eco_extracted_1: tns_hold -10.291
+    eco_extracted_1: slow clk_core setup_slack -3.246
+    eco_extracted_1: slow clk_core hold_slack -1.344
+    eco_extracted_1: fast clk_core hold_slack -1.161
+    eco_extracted_1: fast clk_cap hold_slack -0.319
+    eco_extracted_1: slow clk_cap port_register_offset 1.068 OUTSIDE 0.500 u_capture.beat_data[25]$_DFF_P_/CLK
+    eco_extracted_1: slow clk_core memory_lead -1.876 u_cap_obs0.u_macro/B_CLK
+    eco_extracted_1: slow clk_cap memory_lead 0.073 u_cap_obs1.u_macro/A_CLK
+    eco_extracted_1: slow clk_core memory_lead 0.464 u_cap_obs1.u_macro/B_CLK
+
+Run 22 read, after the same round: setup -0.115 ns, hold -0.247 ns, u_capture.beat_data[25]
+within its window, u_cap_obs0 B_CLK 0.007 ns and u_cap_obs1 A_CLK -0.155 ns. The ECO's own
+removal took all six delay buffers out of u_cap_obs0 B_CLK's chain ahead of the second round
+(lead -1.876 to -1.029 ns on the extraction), which is not enough.
+
+Like run 24, this run split run 22's repair stage into an antenna stage and a repair stage,
+each a session of its own, and ran at 7 threads where run 22 ran at 14. Without the
+repeaters and the held clock wires of run 24, the detours came back, so the split (or the
+thread count) is the common factor. In run 22's one session, the antenna repair, whose
+routing source is the detailed wires, had run before the first round's incremental global
+routing. The ECO's repair is one session again since this record (eco/repair_eco.tcl), as in run 22, with the
+delay removal and the tap move kept. Run 25 was left running into its second round for its
+route database; run 26, whose first round would have been the same, was stopped at 01:40 UTC.

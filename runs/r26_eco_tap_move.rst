@@ -17,4 +17,7 @@ five moves (global routing ended clean; detailed routing not run there).
 The first round of run 26 is the same as run 25's: no pin is late at the first reading, so
 neither the removal nor the move acts before it.
 
-Running; no figure is read yet.
+Run 26 was stopped at 01:40 UTC on 28 December, in its first round, once run 25's second
+reading showed that the split repair stage, which run 26 shares, routed the first round's
+clock nets with long detours (runs/r25_eco_delay_removal.rst). It read nothing beyond the
+first reading.

@@ -328,10 +328,10 @@ fast corner. Each run that decided something has a record beside this table.
      - r24_eco_memory_clock.rst
    * - 25
      - d8cc7a4, ECO repair stage and later stages on run 24's antenna database, 7 threads
-     - running (started 00:02 UTC on 28 December)
-     - -1.060 at the repair stage's first reading (run 24's)
-     - not read yet
-     - not read yet
+     - repair stage's second round; its first round routed clock nets with long detours (u_cap_obs0 B_CLK lead -1.876 ns)
+     - -1.060 at the first reading, -3.246 after the first round
+     - -13.83, then -44.48
+     - +0.034, then -1.161
      - 0 (guides' global routing)
      - not read yet
      - not read yet
@@ -339,14 +339,14 @@ fast corner. Each run that decided something has a record beside this table.
      - r25_eco_delay_removal.rst
    * - 26
      - 8ef5ec8, ECO repair stage and later stages on a copy of run 24's antenna database, 8 threads
-     - running (started 01:06 UTC on 28 December)
+     - stopped at 01:40 UTC in the repair stage's first round (same first round as run 25)
      - -1.060 at the repair stage's first reading (run 24's)
-     - not read yet
-     - not read yet
+     - not read
+     - not read
      - 0 (guides' global routing)
-     - not read yet
-     - not read yet
-     - not read yet
+     - not read
+     - not read
+     - not read
      - r26_eco_tap_move.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
