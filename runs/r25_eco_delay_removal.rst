@@ -44,6 +44,6 @@ each a session of its own, and ran at 7 threads where run 22 ran at 14. Without 
 repeaters and the held clock wires of run 24, the detours came back, so the split (or the
 thread count) is the common factor. In run 22's one session, the antenna repair, whose
 routing source is the detailed wires, had run before the first round's incremental global
-routing. The ECO's repair is one session again since this record (eco/repair_eco.tcl), as in run 22, with the
+routing. Since d60df8d the ECO's repair is one session again (eco/repair_eco.tcl), as in run 22, with the
 delay removal and the tap move kept. Run 25 was left running into its second round for its
 route database; run 26, whose first round would have been the same, was stopped at 01:40 UTC.
