@@ -106,8 +106,12 @@ Open (signoff/pending lists each sign-off miss with its figure):
   repair buffer such a pin and takes delay out of the pin's own tap chain ahead of the
   next round, before the round's incremental global routing, which on run 22's repair
   database brought all four late pins back to 0.40 to 0.42 ns without the router's error
-  (routing not run there). Run 25 (runs/r25_eco_delay_removal.rst) runs the repair stage
-  this way; the tap buffer move for u_cap_obs1 A_CLK came after it started.
+  (routing not run there); u_cap_obs1 A_CLK, whose chain is shared with a register
+  branch, gets its tap buffer moved up that chain instead. Runs 24 and 25 had split the
+  ECO's repair into an antenna stage and a repair stage, and in both the first round routed
+  clock nets with long detours (run 25: 35 mm more wire than run 22 after the same round's
+  first pass, u_cap_obs0 B_CLK lead -1.876 ns, setup -3.246 ns). The repair is one session
+  again, as in run 22, since d60df8d; that version has not run yet.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
 - The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
