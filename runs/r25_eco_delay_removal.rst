@@ -45,5 +45,48 @@ repeaters and the held clock wires of run 24, the detours came back, so the spli
 thread count) is the common factor. In run 22's one session, the antenna repair, whose
 routing source is the detailed wires, had run before the first round's incremental global
 routing. Since d60df8d the ECO's repair is one session again (eco/repair_eco.tcl), as in run 22, with the
-delay removal and the tap move kept. Run 25 was left running into its second round for its
-route database; run 26, whose first round would have been the same, was stopped at 01:40 UTC.
+delay removal and the tap move kept. Run 25 was left running into its second round; run 26, whose first round would have been the same, was stopped at 01:40 UTC.
+
+Where the detours come from
+---------------------------
+
+Sessions of their own at 4 and 8 threads repeated the first round's resizing, port register
+move and legalization and then ran only the incremental global routing, and added up the
+global routes of the nets to route again (build/eco reports not kept; the figures are from
+their logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database read
+     - Before the round
+     - Nets to route again
+     - Their global routes
+     - u_cap_obs0 B_CLK's tap net
+     - u_cap_obs1 A_CLK's tap net
+   * - eco_antennas.odb (antenna stage of run 24)
+     - nothing
+     - 860
+     - 394 mm
+     - 7.5 mm
+     - 7.1 mm
+   * - eco_antennas.odb
+     - ``repair_antennas`` once, routing source the detailed wires
+     - 860
+     - 416 mm
+     - 6.0 mm
+     - 7.8 mm
+   * - eco_routed.odb (route stage)
+     - nothing
+     - 700
+     - 247 mm
+     - 3.1 mm
+     - under 2.3 mm
+
+On the route stage's database the same steps gave routes of about 60% of the length, so the
+detours come from the global router reading the antenna stage's database, not from the
+split of the work as such. That database holds 688,427 guide boxes on 81,675 nets, against
+677,746 on the same nets in the route stage's database; what in it makes the global router
+detour was not found. Fewer nets change on the route stage's database (700 against 860),
+because its timing differs before the round. The one-session repair starts its rounds in
+the session that read the route stage's database, as run 22 did.
