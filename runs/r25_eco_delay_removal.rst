@@ -52,7 +52,7 @@ Where the detours come from
 
 Sessions of their own at 4 and 8 threads repeated the first round's resizing, port register
 move and legalization and then ran only the incremental global routing, and added up the
-global routes of the nets to route again (build/eco reports not kept; the figures are from
+global routes of the nets to route again (trial scripts outside the project; the figures are from
 their logs):
 
 .. list-table::
