@@ -6,11 +6,12 @@
 # B_CLK's tap wire 0.31 to 0.89 pF in run 24; the design's wire 35 mm longer than run 22's
 # after the same round's first routing pass in run 25, 28 mm of it on Metal5), and u_cap_obs0
 # B_CLK's clock came 1.7 to 2.3 ns late, where run 22, with the same changes in one session,
-# read it 0.39 ns late. The split and the thread count (7, against 14 in run 22) were
-# common to both runs; the frozen flow gave the same database at 8 threads as at 10 and 11.
-# In run 22 the antenna repair, whose routing source is the detailed wires, had run in the
-# session before the first round's incremental global routing. Which of the routers made
-# the detours was not read.
+# read it 0.39 ns late. Trial sessions that ran only the first round's changes and its
+# incremental global routing gave the nets to route again 394 mm of global route when they
+# read the antenna stage's database (u_cap_obs0 B_CLK's tap net 7.5 mm), and 247 mm when
+# they read the route stage's (3.1 mm), so the detours come from the global router reading
+# the antenna stage's database; what in it makes the difference was not found. The rounds
+# therefore run in the session that reads the route stage's database, as in run 22.
 
 set eco_session_input eco_routed.odb
 source eco/eco_session.tcl
