@@ -8,8 +8,9 @@ area, timing and power budgets. Rows DR1 to DR11 come from the first review of
 the architecture, and R1 to R5 from a second pass over the clocking, the
 resets and the kit update. Every fix below is in the specification, and each
 row names the test or run that must show it. The top-level testbench runs
-named here pass. The frozen block's final database of run 19, a rebuild from a clean
-clone, ended SIGNOFF PASS; the kit-update ECO has not been signed off (R5).
+named here pass. The frozen block's final database of run 23, one ``make signoff`` from a
+clean clone (the same database as run 19's), ended SIGNOFF PASS; the kit-update ECO has
+not been signed off (R5).
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +189,12 @@ clone, ended SIGNOFF PASS; the kit-update ECO has not been signed off (R5).
        -13.80 ns): a loss of 1.326 ns on the flow's own extraction, more
        than three times the reserve. After the ECO's resize rounds the
        flow's extraction read -0.364 ns (TNS -2.50 ns), with two SRAM clock
-       leads broken by slew buffers at their pins; the ECO is not signed
-       off.
-     - Run 6 (runs/r06_kit_update_trial.rst); runs 20, 21 and 22
+       leads broken by slew buffers at their pins. Runs 24 and 25 repaired
+       in two sessions and their first round routed clock nets with long
+       detours (setup -2.045 and -3.246 ns); the ECO's repair is one session
+       again, with its own SRAM clock delay removal, and has not run in that
+       form. The ECO is not signed off.
+     - Run 6 (runs/r06_kit_update_trial.rst); runs 20, 21, 22, 24 and 25
        (runs/r20_eco_incremental_trial.rst, runs/r21_eco_guides_trial.rst,
-       runs/r22_eco_on_run19.rst)
+       runs/r22_eco_on_run19.rst, runs/r24_eco_memory_clock.rst,
+       runs/r25_eco_delay_removal.rst)
