@@ -39,6 +39,11 @@ within its window, u_cap_obs0 B_CLK 0.007 ns and u_cap_obs1 A_CLK -0.155 ns. The
 removal took all six delay buffers out of u_cap_obs0 B_CLK's chain ahead of the second round
 (lead -1.876 to -1.029 ns on the extraction), which is not enough.
 
+The second round's detailed routing, after the six removals and the reconnections ahead of
+the round's incremental global routing, ended without violations (24 drivers resized, 77
+instances changed, 321 nets routed again), so the removal path routes. Its antenna round
+was still running at 02:44 UTC, and the round's timing was not read.
+
 Like run 24, this run split run 22's repair stage into an antenna stage and a repair stage,
 each a session of its own, and ran at 7 threads where run 22 ran at 14. Without the
 repeaters and the held clock wires of run 24, the detours came back, so the split (or the
