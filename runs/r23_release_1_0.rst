@@ -101,7 +101,7 @@ Kit-update ECO
 --------------
 
 ``make signoff`` went on into the ECO. Its route stage had replaced the banned instances
-and was routing the guides' global routing when the run was stopped by hand at 01:06 UTC,
+and was routing the guides' global routing when its make was stopped at 01:06 UTC,
 so that runs 25 and 26 could use the threads; that stage would not have ended before the
 machine's working period did. The ECO part resumes with ``make signoff-eco``, the second
 half of ``make signoff``'s recipe, in this clone; ``signoff-frozen`` is not run again.

@@ -72,7 +72,7 @@ Open (signoff/pending lists each sign-off miss with its figure):
 
 - Release 1.0's run (run 23) has signed off the frozen part only. It started at 7251bc1,
   and its checkout moved to 8ef5ec8 while the frozen part ran (only ECO files and records
-  differ). Its ECO part was stopped by hand in the ECO's route stage to free the threads
+  differ). Its ECO part was stopped in the ECO's route stage to free the threads
   for the ECO trials, runs 25 and 26, and resumes with `make signoff-eco` in the same clone.
   The whole run is longer than one working period of the machine.
 - Setup on runs 23 and 19 is +0.315 ns, under the 0.4 ns reserve for the kit update, which the
