@@ -184,6 +184,7 @@ module fpe #(
   fpe_regs u_regs (
     .clk_axi              (clk_axi),
     .rst                  (rst_axi),
+    .rst_n                (rst_axi_sync_n),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),
     .s_axi_awaddr         (s_axi_awaddr),
@@ -448,6 +449,7 @@ module fpe #(
   fpe_backsub u_backsub (
     .clk_core        (clk_core),
     .rst             (rst_core),
+    .rst_n           (rst_core_sync_n),
     .test_mode       (test_mode),
     .clock_enable    (backsub_clock_enable),
     .start           (backsub_start),

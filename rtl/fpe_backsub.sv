@@ -3,6 +3,7 @@
 module fpe_backsub (
   input  logic        clk_core,
   input  logic        rst,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clock_enable,
 
@@ -490,22 +491,27 @@ module fpe_backsub (
     end
   end
 
-  // Coefficient port registers; coef_ready only steers flops
+  // Coefficient port registers; coef_ready only steers flops. coef_valid is
+  // cleared at once by rst_n, so it falls as the reset rises, one edge before
+  // the reset clears the send index and the skid buffer.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+    end else if (!coef_valid || coef_ready) begin
+      coef_valid <= skid_valid || push;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      coef_valid <= 1'b0;
       coef_data  <= 32'd0;
       skid_valid <= 1'b0;
     end else if (!coef_valid || coef_ready) begin
       if (skid_valid) begin
-        coef_valid <= 1'b1;
         coef_data  <= skid_data;
         skid_valid <= 1'b0;
-      end else begin
-        coef_valid <= push;
-        if (push) begin
-          coef_data <= push_data;
-        end
+      end else if (push) begin
+        coef_data <= push_data;
       end
     end else if (push) begin
       skid_valid <= 1'b1;

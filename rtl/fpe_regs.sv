@@ -2,6 +2,7 @@
 module fpe_regs (
   input  logic        clk_axi,
   input  logic        rst,
+  input  logic        rst_n,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -79,31 +80,46 @@ module fpe_regs (
   // return the value before the write
   assign write_execute = write_address_full && write_data_full && (!s_axi_bvalid || s_axi_bready);
 
+  // The ready and valid outputs are cleared at once by rst_n, so they fall as the
+  // reset rises, one edge before the reset clears the logic behind them
+
   always_ff @(posedge clk_axi) begin
     if (rst) begin
       write_address_full <= 1'b0;
-      s_axi_awready      <= 1'b0;
     end else if (s_axi_awvalid && s_axi_awready) begin
       write_address_full <= 1'b1;
-      s_axi_awready      <= 1'b0;
     end else if (write_execute) begin
       write_address_full <= 1'b0;
-    end else begin
-      s_axi_awready      <= !write_address_full;
+    end
+  end
+
+  always_ff @(posedge clk_axi or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_awready <= 1'b0;
+    end else if (s_axi_awvalid && s_axi_awready) begin
+      s_axi_awready <= 1'b0;
+    end else if (!write_execute) begin
+      s_axi_awready <= !write_address_full;
     end
   end
 
   always_ff @(posedge clk_axi) begin
     if (rst) begin
       write_data_full <= 1'b0;
-      s_axi_wready    <= 1'b0;
     end else if (s_axi_wvalid && s_axi_wready) begin
       write_data_full <= 1'b1;
-      s_axi_wready    <= 1'b0;
     end else if (write_execute) begin
       write_data_full <= 1'b0;
-    end else begin
-      s_axi_wready    <= !write_data_full;
+    end
+  end
+
+  always_ff @(posedge clk_axi or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_wready <= 1'b0;
+    end else if (s_axi_wvalid && s_axi_wready) begin
+      s_axi_wready <= 1'b0;
+    end else if (!write_execute) begin
+      s_axi_wready <= !write_data_full;
     end
   end
 
@@ -154,15 +170,21 @@ module fpe_regs (
   end
 
   // Write response
-  always_ff @(posedge clk_axi) begin
-    if (rst) begin
+  always_ff @(posedge clk_axi or negedge rst_n) begin
+    if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp  <= OKAY;
     end else if (write_execute) begin
       s_axi_bvalid <= 1'b1;
-      s_axi_bresp  <= write_error ? SLVERR : OKAY;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (rst) begin
+      s_axi_bresp <= OKAY;
+    end else if (write_execute) begin
+      s_axi_bresp <= write_error ? SLVERR : OKAY;
     end
   end
 
@@ -247,14 +269,20 @@ module fpe_regs (
 
   always_ff @(posedge clk_axi) begin
     if (rst) begin
+      read_pending <= 1'b0;
+    end else if (s_axi_arvalid && s_axi_arready) begin
+      read_pending <= 1'b1;
+    end else if (read_pending) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axi or negedge rst_n) begin
+    if (!rst_n) begin
       s_axi_arready <= 1'b0;
-      read_pending  <= 1'b0;
     end else if (s_axi_arvalid && s_axi_arready) begin
       s_axi_arready <= 1'b0;
-      read_pending  <= 1'b1;
-    end else if (read_pending) begin
-      read_pending  <= 1'b0;
-    end else begin
+    end else if (!read_pending) begin
       s_axi_arready <= !s_axi_rvalid || s_axi_rready;
     end
   end
@@ -305,15 +333,21 @@ module fpe_regs (
     endcase
   end
 
-  always_ff @(posedge clk_axi) begin
-    if (rst) begin
+  always_ff @(posedge clk_axi or negedge rst_n) begin
+    if (!rst_n) begin
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp  <= OKAY;
     end else if (read_pending) begin
       s_axi_rvalid <= 1'b1;
-      s_axi_rresp  <= read_error ? SLVERR : OKAY;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (rst) begin
+      s_axi_rresp <= OKAY;
+    end else if (read_pending) begin
+      s_axi_rresp <= read_error ? SLVERR : OKAY;
     end
   end
 
