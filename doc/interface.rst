@@ -396,7 +396,8 @@ STATUS
      - The core is in reset
    * - 6
      - CAP_IN_RESET
-     - The capture side is in reset, as seen by the core
+     - The capture side is in reset, as seen by the core. Reads 0 while the
+       core is in reset.
    * - [15:8]
      - SET_COUNT
      - Sets committed since the core reset, modulo 256
@@ -437,10 +438,12 @@ and does nothing. In the table below the first row that matches applies.
      - Any other state
      - Refused. CONFIG_ERROR event, nothing else.
 
-A solve makes its last capture-memory read when its last row enters the array,
-roughly 76 cycles per row after START, and always before its SOLVE_DONE. An
-ARM written after SOLVE_DONE is therefore never refused. The legal
-configuration is given in the specification (section Row formation).
+A solve makes its last capture-memory read just after its second-to-last row
+enters the array, (ROWS - 2) x 76 + 29 clk_core cycles after the core takes
+START (20 cycles for ROWS = 1, and 166 cycles a row with one rotation cell),
+and always before its SOLVE_DONE. An ARM written after SOLVE_DONE is therefore
+never refused. The legal configuration is given in the specification (section
+Row formation).
 
 EVENTS and irq
 --------------
@@ -554,9 +557,12 @@ ports a reset of one domain alone gives the following.
        the reset appear in EVENTS.
    * - rst_cap_n
      - cap_credit falls and beats are ignored. The sender's credit counter
-       clears with it. A capture in any phase of its handshake is aborted
-       (CAPTURE_ABORTED, CAPTURE_DONE low). A completed capture and a running
-       solve are kept.
+       clears with it. A capture reset before the capture's last beat aborts
+       the capture (CAPTURE_ABORTED, CAPTURE_DONE low). One within seven
+       clk_cap cycles after the last beat may keep it or abort it, and
+       STATUS.CAPTURE_DONE and EVENTS.CAPTURE_ABORTED show which. A later one
+       keeps it, and a running solve is kept. An ARM whose request has not yet
+       gone out stays pending.
      - No credit for 16 clk_cap cycles, then 8 initial credits. You arm again
        after an abort.
 

@@ -643,10 +643,16 @@ rst_axi_n
 
 rst_cap_n
     The writer stops at once, cap_credit falls and beats are ignored. If the
-    capture handshake is not idle (armed, capturing, or done not yet
+    capture handshake is not idle (request sent, capturing, or done not yet
     acknowledged), the core aborts the capture, clears CAPTURE_DONE, lowers
     its request and raises CAPTURE_ABORTED. A capture whose handshake has
-    completed is kept, and a solve is not affected. After the release the
+    completed is kept, and a solve is not affected. The reset clears
+    capture_done and raises cap_in_reset at the same moment, and the core's
+    synchronizer may resolve the two on different clk_core edges. A capture
+    reset within seven clk_cap cycles after the capture's last beat (the edge
+    that samples its cap_valid) may therefore keep the capture or abort it,
+    and STATUS.CAPTURE_DONE and EVENTS.CAPTURE_ABORTED show which. An earlier
+    one aborts it and a later one keeps it. After the release the
     writer waits 16 clk_cap cycles and then sends 8 initial credits.
 
 Clock-domain crossings
