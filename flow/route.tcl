@@ -82,6 +82,7 @@ report_clock_figures route_global_repaired
 # by up to 0.9 ns in run 19's global-route stage. Only port registers beyond 0.45 ns are
 # delayed.
 set clock_cells [memory_clock_names]
+set ::repair_tag route_global
 global_route -start_incremental
 detailed_placement
 delay_early_port_registers $route_port_skew_target
