@@ -48,6 +48,7 @@
       "+test=cap_reset",
       "+test=core_reset",
       "+test=axi_reset",
+      "+test=port_reset",
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2",
       "+test=flags",

@@ -865,6 +865,7 @@ module fpe_tb;
       "cap_reset":    test_cap_reset();
       "core_reset":   test_core_reset();
       "axi_reset":    test_axi_reset();
+      "port_reset":   test_port_reset();
       "reset_sweep":  test_reset_sweep();
       "flags":        test_flags();
       "range":        test_range();

@@ -998,3 +998,274 @@
     program_case(small_index);
     run_solve(small_index, cycles);
   endtask
+
+  // Reset pins at random phases, with every port handshake offered while the logic is in reset
+  task automatic test_port_reset();
+    int index;
+    load_case("single_row", index);
+    if (index < 0)
+      return;
+    power_on();
+
+    // Register port in func, then in test, each trial in its own part of the clk_axi period
+    for (int trial = 0; trial < 8; trial++)
+      axi_port_reset(trial % 4, 0, trial, 8);
+    axi_port_reset(0, 1, 0, 2);
+    axi_port_reset(3, 1, 1, 2);
+
+    // Coefficient port in func, then in test
+    for (int trial = 0; trial < 4; trial++)
+      core_port_reset(index, 0, trial, 4);
+    for (int trial = 0; trial < 2; trial++)
+      core_port_reset(index, 1, trial, 2);
+
+    // Send a whole set once more
+    ready_mode = 0;
+    solve_checked(index);
+  endtask
+
+  // A time inside one slice of a period, at least 0.1 ns from either edge
+  function automatic realtime random_phase(input realtime period, input int slice = 0, input int slices = 1);
+    realtime phase;
+    phase = period * slice / slices + $urandom_range(int'(period * 1000.0 / slices)) * 0.001;
+    if (phase < 0.1)
+      phase = 0.1;
+    if (phase > period - 0.1)
+      phase = period - 0.1;
+    return phase;
+  endfunction
+
+  function automatic string axi_outputs_high();
+    string names;
+    names = "";
+    if (s_axi_awready !== 0)
+      names = {names, " s_axi_awready"};
+    if (s_axi_wready !== 0)
+      names = {names, " s_axi_wready"};
+    if (s_axi_arready !== 0)
+      names = {names, " s_axi_arready"};
+    if (s_axi_bvalid !== 0)
+      names = {names, " s_axi_bvalid"};
+    if (s_axi_rvalid !== 0)
+      names = {names, " s_axi_rvalid"};
+    return names;
+  endfunction
+
+  function automatic string axi_handshakes();
+    string names;
+    names = "";
+    if (s_axi_awvalid && s_axi_awready)
+      names = {names, " write address"};
+    if (s_axi_wvalid && s_axi_wready)
+      names = {names, " write data"};
+    if (s_axi_arvalid && s_axi_arready)
+      names = {names, " read address"};
+    if (s_axi_bvalid && s_axi_bready)
+      names = {names, " write response"};
+    if (s_axi_rvalid && s_axi_rready)
+      names = {names, " read data"};
+    return names;
+  endfunction
+
+  // Offer a transfer on all five channels of the register port
+  task automatic offer_all_channels();
+    s_axi_awaddr = ADDRESS_DELTA;
+    s_axi_wdata = $urandom;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = ADDRESS_ID;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_arvalid = 1;
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+  endtask
+
+  // Leave a write response, a read response or both waiting with their ready low
+  task automatic hold_responses(input bit write, input bit read, input string label);
+    bit address_taken, data_taken, read_taken;
+    axi_tick();
+    if (write) begin
+      s_axi_awaddr = ADDRESS_DELTA;
+      s_axi_wdata = $urandom;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+    end
+    if (read) begin
+      s_axi_araddr = ADDRESS_ID;
+      s_axi_arvalid = 1;
+    end
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      @(posedge clk_axi);
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      read_taken = s_axi_arvalid && s_axi_arready;
+      @(negedge clk_core);
+      if (address_taken)
+        s_axi_awvalid = 0;
+      if (data_taken)
+        s_axi_wvalid = 0;
+      if (read_taken)
+        s_axi_arvalid = 0;
+      if ((!write || s_axi_bvalid) && (!read || s_axi_rvalid))
+        return;
+    end
+    fail($sformatf("%s: no response to hold (bvalid %0b rvalid %0b)", label, s_axi_bvalid, s_axi_rvalid));
+  endtask
+
+  // rst_axi_n at a random phase of clk_axi. The register block is in reset from the third
+  // clk_axi edge after the pin falls, or from the first with test_mode high.
+  task automatic axi_port_reset(input int kind, input bit in_test, input int slice, input int slices);
+    string kinds [4] = '{"port idle", "write response waiting", "read response waiting", "both responses waiting"};
+    realtime phase;
+    string label, names;
+    logic [31:0] data;
+    int closed_edge;
+
+    // Prepare the port
+    axi_idle();
+    wait_core(4);
+    if (kind != 0)
+      hold_responses(kind == 1 || kind == 3, kind == 2 || kind == 3, kinds[kind]);
+
+    // Drop the pin, and raise test_mode with it so that no edge passes in test out of reset
+    @(posedge clk_axi);
+    phase = random_phase(2 * core_period, slice, slices);
+    #(phase);
+    label = $sformatf("rst_axi_n %0.3f ns after a clk_axi edge, %s", phase, kinds[kind]);
+    if (in_test)
+      label = {label, ", test_mode high"};
+    note(label);
+    test_mode = in_test;
+    rst_axi_n = 0;
+    closed_edge = in_test ? 1 : 4;
+    if (in_test)
+      offer_all_channels();
+
+    // Offer every channel from the cycle before the first edge in reset; nothing may move
+    for (int edge_number = 1; edge_number <= 9; edge_number++) begin
+      @(posedge clk_axi);
+      if (edge_number >= closed_edge) begin
+        names = axi_handshakes();
+        if (names != "")
+          fail($sformatf("%s: handshake at clk_axi edge %0d after the pin fell:%s", label, edge_number, names));
+        else if (axi_outputs_high() != "")
+          fail($sformatf("%s: high before clk_axi edge %0d after the pin fell:%s", label, edge_number, axi_outputs_high()));
+      end
+      if (edge_number == 9)
+        break;
+      @(negedge clk_core);
+      if (edge_number == 3 && !in_test) begin
+        names = axi_outputs_high();
+        if (names != "")
+          fail($sformatf("%s: high in the cycle after the third clk_axi edge:%s", label, names));
+        offer_all_channels();
+      end
+
+      // Leave test while the pin is still low, once the synchronizer holds the reset too
+      if (edge_number == 5)
+        test_mode = 0;
+      if (edge_number == 8)
+        axi_idle();
+    end
+
+    // Release at a random phase; the readies rise within four clk_axi cycles
+    phase = random_phase(2 * core_period);
+    #(phase);
+    rst_axi_n = 1;
+    model_reset();
+    expect_events = 0;
+    repeat (4) @(posedge clk_axi);
+    @(negedge clk_core);
+    if (s_axi_awready !== 1 || s_axi_wready !== 1 || s_axi_arready !== 1)
+      fail($sformatf("%s: awready %0b wready %0b arready %0b four clk_axi cycles after the release",
+                     label, s_axi_awready, s_axi_wready, s_axi_arready));
+
+    // Check a reset value, then write and read back
+    reg_read(ADDRESS_DELTA, data);
+    reg_write(ADDRESS_DELTA, $urandom);
+    reg_read(ADDRESS_DELTA, data);
+    reg_read(ADDRESS_ID, data);
+  endtask
+
+  // Raise coef_ready at once rather than at the sink's next falling edge, because in test
+  // the reset acts at the first clk_core edge after the pin
+  task automatic raise_coef_ready();
+    ready_mode = 0;
+    sink.coef_ready = 1;
+  endtask
+
+  // rst_core_n at a random phase of clk_core while tap 0 of a committed set waits for coef_ready.
+  // The core is in reset from the third clk_core edge after the pin falls, or from the first in test.
+  task automatic core_port_reset(input int index, input bit in_test, input int slice, input int slices);
+    realtime phase;
+    string label;
+    int beats_before, closed_edge;
+    logic [31:0] offered;
+
+    // Offer a set with coef_ready low
+    if (captured < 0) begin
+      capture(index);
+      expect_events_now("after capture");
+    end
+    ready_mode = 2;
+    solve_checked_stalled(index);
+    @(negedge clk_core);
+    offered = coef_data;
+    if (coef_valid !== 1 || offered[31:28] != 0)
+      fail($sformatf("tap 0 not offered before rst_core_n (coef_valid %0b, coef_data %08h)", coef_valid, offered));
+    beats_before = beats_received;
+
+    // Drop the pin, and raise test_mode with it so that no edge passes in test out of reset
+    @(posedge clk_core);
+    phase = random_phase(core_period, slice, slices);
+    #(phase);
+    label = $sformatf("rst_core_n %0.3f ns after a clk_core edge", phase);
+    if (in_test)
+      label = {label, ", test_mode high"};
+    note(label);
+    test_mode = in_test;
+    rst_core_n = 0;
+    closed_edge = in_test ? 1 : 4;
+    if (in_test)
+      raise_coef_ready();
+
+    // Raise coef_ready in the cycle after the third edge; no beat may move
+    for (int edge_number = 1; edge_number <= 17; edge_number++) begin
+      @(posedge clk_core);
+      if (edge_number == closed_edge && coef_ready !== 1)
+        fail($sformatf("%s: coef_ready is not high at clk_core edge %0d", label, edge_number));
+      if (edge_number >= closed_edge && coef_valid !== 0) begin
+        if (coef_ready)
+          fail($sformatf("%s: beat %08h moved at clk_core edge %0d after the pin fell", label, coef_data, edge_number));
+        else
+          fail($sformatf("%s: coef_valid high before clk_core edge %0d after the pin fell", label, edge_number));
+      end
+      if (edge_number == 3)
+        ready_mode = 0;
+
+      // Leave test while the pin is still low, once the synchronizer holds the reset too
+      if (edge_number == 5 && in_test) begin
+        @(negedge clk_core);
+        test_mode = 0;
+      end
+    end
+
+    // Release at a random phase; the set is dropped
+    phase = random_phase(core_period);
+    #(phase);
+    rst_core_n = 1;
+    expected_beats.delete();
+    expect_capture_done = 0;
+    expect_set_valid = 0;
+    expect_set_count = 0;
+    captured = -1;
+
+    // Nothing more moves, and the core comes back empty
+    wait_status(STATUS_CORE_IN_RESET, 0, 100, {label, ", release"});
+    wait_core(40);
+    if (beats_received != beats_before)
+      fail($sformatf("%s: %0d beats moved after the pin fell", label, beats_received - beats_before));
+    expect_quiet({label, ", after the release"});
+    expect_events_now({label, ", after the release"});
+  endtask
