@@ -525,9 +525,10 @@ Resets at the ports
 -------------------
 
 The specification gives each reset's minimum length and its effect inside the
-block. rst_core_n and rst_axi_n take effect at the third clock edge after the
-pin falls, and a transfer that completes before then is a normal one. At the
-ports a reset of one domain alone gives the following.
+block. rst_core_n and rst_axi_n close their port at the third clock edge after
+the pin falls, so a handshake can complete at that edge at the latest, and a
+transfer that completes before the reset is a normal one. At the ports a
+reset of one domain alone gives the following.
 
 .. list-table::
    :header-rows: 1

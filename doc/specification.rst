@@ -597,6 +597,17 @@ has a synchronous reset, and the clk_cap domain uses the asynchronous one.
 Datapath pipeline registers have no reset. When test_mode is 1 the
 synchronizers are bypassed and the reset pins act directly.
 
+The flops that drive the ready and valid outputs of the register port
+(s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid) and
+of the coefficient port (coef_valid) are cleared asynchronously by the
+synchronizer's output instead, so that a port closes before the logic behind
+it is reset. If rst_axi_n or rst_core_n falls between clock edges 0 and 1, the
+synchronized reset is asserted at edge 3 and the port's outputs fall with it. A
+handshake can still complete at edge 3, and none completes from edge 4, at
+which the logic behind the port is cleared. When test_mode is 1 the outputs
+fall with the pin and the logic is cleared at edge 1. On release the port and
+its logic leave reset at the same edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 64
@@ -1000,7 +1011,7 @@ of setup slack there. The trial is to be repeated on the routed database.
 Status
 ======
 
-The RTL is frozen at commit 758c321. From then on an RTL change needs a reason
+The RTL is frozen at commit 77b4b8e. From then on an RTL change needs a reason
 from a report, a review or a failing test, and it must fit the frozen outline:
 
 .. list-table::
