@@ -408,7 +408,7 @@ proc repair_routed_round {tag} {
     }
   }
   puts "repair: $tag changed $changed_insts instances, [dict size $dirty] nets to route again ($destroyed had wires)"
-  global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
   global_connect
   detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
@@ -693,7 +693,11 @@ proc resize_routed_round {tag {edits {}}} {
     }
   }
   puts "repair: $tag resized $resized drivers, changed $changed_insts instances, [dict size $dirty] nets to route again ($destroyed had wires)"
-  global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+
+  # Let the detailed router clear what overflow the changed nets leave. In run 27 the first
+  # round's 867 nets ended global routing with congestion (GRT-0116) and stopped the stage
+  # after its detailed routing had ended clean.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
   global_connect
   detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
@@ -776,7 +780,7 @@ proc repair_antennas_to_margin {tag rounds} {
       }
     }
     puts "repair: $tag round $round, [dict size $dirty] nets to route again"
-    global_route -end_incremental -congestion_report_file $reports/${tag}_antenna_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_antenna_congestion.rpt
     global_connect
     detailed_route -output_drc $reports/${tag}_antenna_drc.rpt -droute_end_iter 64 -verbose 1
   }
