@@ -18,7 +18,7 @@ LAYOUT_CONFIG := $(CONFIG) flow/layout_config.tcl
 RTL := $(wildcard rtl/*.sv)
 
 .PHONY: synth floorplan scan pdn global_place stitch place report check-floorplan test-check-floorplan ci-place clean-flow \
-  cts global_route route repair antennas finish gds views final-report signoff
+  cts global_route route_detailed route repair antennas finish gds views final-report signoff
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -29,6 +29,7 @@ stitch: $(FLOW)/stitch.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 global_route: $(FLOW)/global_route.odb
+route_detailed: $(FLOW)/route_detailed.odb
 route: $(FLOW)/route.odb
 repair: $(FLOW)/repair.odb
 antennas: $(FLOW)/antennas.odb
@@ -91,7 +92,9 @@ $(FLOW)/route.odb: $(SUMS)/route.odb.sum
 else
 $(SUMS)/global_route.odb.sum: flow/global_route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl \
   $(FLOW)/cts.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
-$(SUMS)/route.odb.sum: flow/route.tcl flow/macro_diodes.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/global_route.odb \
+$(SUMS)/route_detailed.odb.sum: flow/route_detailed.tcl flow/macro_diodes.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl \
+  flow/parasitics.tcl $(FLOW)/global_route.odb constraints/fpe_func.sdc $(LAYOUT_CONFIG)
+$(SUMS)/route.odb.sum: flow/route.tcl flow/route_config.tcl flow/route_repair.tcl flow/clock_report.tcl flow/parasitics.tcl $(FLOW)/route_detailed.odb \
   constraints/fpe_func.sdc $(LAYOUT_CONFIG)
 endif
 
