@@ -8,9 +8,10 @@ area, timing and power budgets. Rows DR1 to DR11 come from the first review of
 the architecture, and R1 to R5 from a second pass over the clocking, the
 resets and the kit update. Every fix below is in the specification, and each
 row names the test or run that must show it. The top-level testbench runs
-named here pass. The frozen block's final database of run 23, one ``make signoff`` from a
-clean clone (the same database as run 19's), ended SIGNOFF PASS; the kit-update ECO has
-not been signed off (R5).
+named here pass. The frozen block of the previous RTL (758c321) ended SIGNOFF PASS on run
+23, one ``make signoff`` from a clean clone (the same database as run 19's). The block of
+the current RTL (77b4b8e, the port reset change) is being rebuilt on run 27 and is not yet
+signed off, and the kit-update ECO has not been signed off (R5).
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,9 @@ the register map and the protocols are specified in the interface document.
 The block is handed over twice, as the frozen block and again as the database
 of the kit-update ECO (see `Hand-off views`_). Measured figures in these notes
 come from run 19, the rebuild of the frozen block from a clean clone, signed
-off at commit b4cdc70. Release 1.0's run (run 23, one ``make signoff`` from a clean clone at
+off at commit b4cdc70, with the RTL of 758c321. The current RTL (77b4b8e) changes
+only the reset of six port flops, and its layout (run 27) has not yet been
+signed off, so these figures will be read again from it. Release 1.0's run (run 23, one ``make signoff`` from a clean clone at
 7251bc1) built the same final database and netlist, byte for byte, and signed them off
 again with the same figures.
 

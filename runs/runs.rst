@@ -348,6 +348,17 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - not read
      - r26_eco_tap_move.rst
+   * - 27
+     - 77b4b8e to f250e15, the frozen block with the port reset change, fresh clone, 12 threads
+     - route stage stopped in its first resize round with GRT-0116 after detailed routing ended clean; resumed from the new route_detailed stage
+     - +0.304 at global routing, -0.983 (clk_cap) at the first extraction
+     - -23.88 at the first extraction
+     - +0.100 at global routing, -0.031 at the first extraction
+     - 0 (global routing); congested in the first round's incremental routing
+     - 0 (router, before the antenna rounds)
+     - not read yet
+     - not read yet
+     - r27_port_reset_rebuild.rst
 
 runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
 figures: its final database, signed off whole with

@@ -11,7 +11,17 @@ SRAMs, an AXI4-Lite register port and three clocks.
 
 ## Targets and measured results
 
-The frozen block is signed off on run 23 (runs/r23_release_1_0.rst), release 1.0's run:
+The RTL is frozen at commit 77b4b8e, which clears the ready and valid flops of the register
+and coefficient ports asynchronously with the synchronized reset, so that each port closes
+one edge before the logic behind it is reset (specification, section Resets). The block
+with that RTL is not signed off yet: run 27 (runs/r27_port_reset_rebuild.rst) is building
+it, and its route stage stopped once in its first repair round (GRT-0116) and was resumed
+from its detailed routing. Every layout figure below belongs to the previous RTL (commit
+758c321), which differs only in those six flops. The bench figures hold for both RTLs
+(a CI run on a clean clone of beeaac9: bench 76 cycles a row and 39,343 a solve, coverage
+98.6% of lines and 98.0% of branches, mutants 30 of 30 and 17 of 20).
+
+The previous RTL's block is signed off on run 23 (runs/r23_release_1_0.rst), release 1.0's run:
 one `make signoff` from a fresh clone of commit 7251bc1 with an empty build folder, at 8
 threads, took the frozen RTL to GDS and views and ended SIGNOFF PASS with 30 checks on
 signoff/fpe.toml, and the own checks passed. Its final database and netlist are byte for
@@ -20,10 +30,9 @@ rebuild that had been resumed at later commits, so every frozen figure below is 
 in both; runs/signoff.csv holds run 19's record. The kit-update ECO is not signed off: run
 23's ECO part has not run yet, and the figures below come from run 22, the ECO on run 19's
 final database (runs/r22_eco_on_run19.rst), on the flow's own extraction, before repair and
-after the first resize round; the sign-off command has not run on it yet. The RTL is frozen
-at commit 758c321.
+after the first resize round; the sign-off command has not run on it yet.
 
-| Target | Specification | Frozen block, run 23 (7251bc1), same as run 19 (b4cdc70) | Kit-update ECO, run 22 (b8cfeec) | Source |
+| Target | Specification | Frozen block of RTL 758c321, run 23 (7251bc1), same as run 19 (b4cdc70) | Kit-update ECO on run 19's database, run 22 (b8cfeec) | Source |
 |---|---|---|---|---|
 | Row throughput | at most 76 cycles a row | 76 | same RTL | bench, run 19's whole sign-off |
 | 512-row solve | under 40,000 cycles | 39,343 | same RTL | same |
@@ -59,7 +68,8 @@ kit's (revision 0.1.4), whose pin capacitance ranges differ.
 
 Closed: specification, interface and integration documents with the review table;
 bit-exact model and float64 accuracy study; schedule generator; full RTL, frozen;
-self-checking testbench (eleven runs, every coefficient bit-exact against the model);
+self-checking testbench (twelve runs, every coefficient bit-exact against the model, and
+the ports closed from the third edge of a reset at random phases);
 constraints by mode; flow from synthesis through detailed routing with 16 scan chains,
 antenna repair, fill, GDS and hand-off views; sign-off of the frozen block by one `make
 signoff` from a clean clone (run 23 at 7251bc1: SIGNOFF PASS, 30 checks, own checks
@@ -69,6 +79,15 @@ four-state reset simulation and the targets that signoff does not measure); CI w
 coverage, about 8 minutes on a clean clone (453 s measured at reduced thread counts).
 
 Open (signoff/pending lists each sign-off miss with its figure):
+
+- The frozen block with the RTL of 77b4b8e is not signed off. Run 27 built it to its
+  detailed routing with no router violation (setup +0.304 ns before detailed routing). Its
+  first extraction read setup -0.983 ns at clk_cap and -0.548 ns at clk_core, with 14
+  clk_cap port registers beyond 0.45 ns of their clock's mean, and the first resize round's
+  incremental global routing ended with congestion (GRT-0116), which stopped the stage.
+  The routed rounds now hand such overflow to the detailed router (6e39f23), and the route
+  stage is split at detailed routing (f250e15), so the run resumed from route_detailed.odb.
+  Its repair, views, sign-off and own checks are still to run.
 
 - Release 1.0's run (run 23) has signed off the frozen part only. It started at 7251bc1,
   and its checkout moved to 8ef5ec8 while the frozen part ran (only ECO files and records
