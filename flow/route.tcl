@@ -32,6 +32,10 @@ repair_routed_antennas $route_antenna_rounds
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
   lassign [read_routed_slack route_extracted_$round] setup_slack hold_slack
   set outside [port_registers_outside $route_port_skew_target]
+
+  # Report fanout first: in a session that has not run repair_design, the fanout count
+  # alone crashes OpenSTA (signal 11 in CheckFanouts::check, run 27)
+  report_check_types -max_fanout -violators > $reports/route_extracted_${round}_fanout.txt
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   puts "route: route_extracted_$round, $outside port register clocks beyond [format %.2f $route_port_skew_target] ns, $electrical slew, capacitance and fanout violations"
   if {$setup_slack >= 0 && $hold_slack >= $route_hold_floor && $electrical == 0} break
