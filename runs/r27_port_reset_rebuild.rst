@@ -26,7 +26,10 @@ Checkout and resumptions
        GRT-0116.
    * - 18:52
      - f250e15
-     - The new route stage, from route_detailed.odb
+     - The new route stage, from route_detailed.odb. It crashed at 19:22 (signal 11).
+   * - 19:57
+     - 8fc8d27
+     - The route stage again, with fanout reported before it is counted
 
 The commits between 77b4b8e and f250e15 change the testbench, design.json's bench list,
 the documents and the route stage's scripts. Synthesis reads only the file list of
@@ -105,6 +108,25 @@ rounds keeps the routed database. The new flow/route_detailed.tcl is the old sta
 first part, unchanged but for comments, so the route_detailed.odb of the second attempt
 is its result, and make kept it. Its log (the second attempt's route.log) was replaced by
 the next attempt's, so the lines above were read while the stage ran.
+
+Third stop: a crash in the fanout count
+---------------------------------------
+
+The route stage now reads route_detailed.odb in a session of its own. Its antenna rounds
+found 357, 8 and 0 nets over 90% of the limit (the single session had found 357, 20 and
+3), and its first extraction read setup -0.942 ns and hold -0.032 ns, against -0.983 and
+-0.031 ns in the single session. The stage then crashed in OpenSTA::
+
+    repair: route_extracted_0 on extraction, worst setup -0.942 ns, worst hold -0.032 ns
+    Signal 11 received
+     2# sta::CheckFanouts::check(sta::Net const*, unsigned long, bool, std::vector<sta::Mode*, std::allocator<sta::Mode*> > const&, sta::MinMax const*) in /usr/local/bin/openroad.bin
+
+The crash comes from ``sta::max_fanout_violation_count``, which the round loop calls to
+count electrical violations. The single session had run repair_design before it, and the
+repair and antenna stages count only slew and capacitance. A short session that read
+route_detailed.odb and the constraints crashed the same way at that count, and counted 9
+fanout violations when ``report_check_types -max_fanout`` ran first. 8fc8d27 puts that
+report ahead of the count (reports/route_extracted_N_fanout.txt).
 
 Not yet read
 ------------

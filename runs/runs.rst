@@ -349,8 +349,8 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - r26_eco_tap_move.rst
    * - 27
-     - 77b4b8e to f250e15, the frozen block with the port reset change, fresh clone, 12 threads
-     - route stage stopped in its first resize round with GRT-0116 after detailed routing ended clean; resumed from the new route_detailed stage
+     - 77b4b8e to 8fc8d27, the frozen block with the port reset change, fresh clone, 12 threads
+     - route stage stopped in its first resize round with GRT-0116 after detailed routing ended clean; the new route stage from route_detailed.odb crashed once in the fanout count; running again
      - +0.304 at global routing, -0.983 (clk_cap) at the first extraction
      - -23.88 at the first extraction
      - +0.100 at global routing, -0.031 at the first extraction
