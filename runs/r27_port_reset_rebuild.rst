@@ -29,7 +29,8 @@ Checkout and resumptions
      - The new route stage, from route_detailed.odb. It crashed at 19:22 (signal 11).
    * - 19:57
      - 8fc8d27
-     - The route stage again, with fanout reported before it is counted
+     - The route stage again, with fanout reported before it is counted. It stopped at
+       20:46 with DRT-0352.
 
 The commits between 77b4b8e and f250e15 change the testbench, design.json's bench list,
 the documents and the route stage's scripts. Synthesis reads only the file list of
@@ -128,8 +129,35 @@ route_detailed.odb and the constraints crashed the same way at that count, and c
 fanout violations when ``report_check_types -max_fanout`` ran first. 8fc8d27 puts that
 report ahead of the count (reports/route_extracted_N_fanout.txt).
 
+Fourth stop: congested guides after the antenna round
+------------------------------------------------------
+
+The fourth start read the first extraction again (setup -0.684 ns at clk_core and
+-0.942 ns at clk_cap, TNS -25.45 ns, hold -0.032 ns at the fast corner, 243 slew,
+capacitance and fanout violations). The first resize round resized 79 drivers, moved two
+late capture registers and legalized 335 changed cells. Its incremental global routing of
+1,134 nets now ended with a warning instead of the error::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+and detailed routing cleared that overflow (17,136, 3,869, 3,352, 510, 82, 55, 16 and 0
+violations, 17 minutes). The antenna check after it found 30 nets over 90% of the limit.
+``repair_antennas`` placed their diodes, and the detailed routing that followed stopped
+at once::
+
+    [ERROR DRT-0352] Input route guides are congested.
+    Error: route.tcl, 44 DRT-0352
+
+The antenna round (``repair_routed_antennas``) runs no global routing of its own, so the
+guides that the detailed router refused are those of the resize round's congested
+global routing, as updated by ``repair_antennas``. That the congestion flag came back on
+them there is read from the message, not from the router's code. The next start has to
+carry ``-allow_congestion`` through the antenna round, or route the diodes without a
+congested global routing, before the route stage can end.
+
 Not yet read
 ------------
 
-The route stage from route_detailed.odb, the repair, antenna and finish stages, the views,
-the sign-off command and the own checks had not ended when this record was written.
+route.odb was not written, so the repair, antenna and finish stages, the views, the
+sign-off command and the own checks of this RTL have not run. route_detailed.odb stands,
+and the next start of the route stage reads it.

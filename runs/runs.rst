@@ -350,10 +350,10 @@ fast corner. Each run that decided something has a record beside this table.
      - r26_eco_tap_move.rst
    * - 27
      - 77b4b8e to 8fc8d27, the frozen block with the port reset change, fresh clone, 12 threads
-     - route stage stopped in its first resize round with GRT-0116 after detailed routing ended clean; the new route stage from route_detailed.odb crashed once in the fanout count; running again
-     - +0.304 at global routing, -0.983 (clk_cap) at the first extraction
-     - -23.88 at the first extraction
-     - +0.100 at global routing, -0.031 at the first extraction
+     - route stage stopped in its first resize round with GRT-0116 after detailed routing ended clean; the new route stage from route_detailed.odb crashed once in the fanout count, then stopped with DRT-0352 after the first round's antenna diodes
+     - +0.304 at global routing, -0.942 (clk_cap) at the first extraction of the split stage
+     - -25.45 at that extraction
+     - +0.100 at global routing, -0.032 at that extraction
      - 0 (global routing); congested in the first round's incremental routing
      - 0 (router, before the antenna rounds)
      - not read yet

@@ -15,8 +15,8 @@ The RTL is frozen at commit 77b4b8e, which clears the ready and valid flops of t
 and coefficient ports asynchronously with the synchronized reset, so that each port closes
 one edge before the logic behind it is reset (specification, section Resets). The block
 with that RTL is not signed off yet: run 27 (runs/r27_port_reset_rebuild.rst) is building
-it, and its route stage stopped once in its first repair round (GRT-0116) and was resumed
-from its detailed routing. Every layout figure below belongs to the previous RTL (commit
+it, and its route stage has stopped in its first repair round after detailed routing had
+ended clean (runs/r27_port_reset_rebuild.rst). Every layout figure below belongs to the previous RTL (commit
 758c321), which differs only in those six flops. The bench figures hold for both RTLs
 (a CI run on a clean clone of beeaac9: bench 76 cycles a row and 39,343 a solve, coverage
 98.6% of lines and 98.0% of branches, mutants 30 of 30 and 17 of 20).
@@ -86,8 +86,10 @@ Open (signoff/pending lists each sign-off miss with its figure):
   clk_cap port registers beyond 0.45 ns of their clock's mean, and the first resize round's
   incremental global routing ended with congestion (GRT-0116), which stopped the stage.
   The routed rounds now hand such overflow to the detailed router (6e39f23), and the route
-  stage is split at detailed routing (f250e15), so the run resumed from route_detailed.odb.
-  Its repair, views, sign-off and own checks are still to run.
+  stage is split at detailed routing (f250e15). From route_detailed.odb the detailed
+  router cleared the first round's overflow, and the antenna round after it stopped with
+  DRT-0352 (congested guides). The route stage's end, the repair, views, sign-off and own
+  checks are still to run.
 
 - Release 1.0's run (run 23) has signed off the frozen part only. It started at 7251bc1,
   and its checkout moved to 8ef5ec8 while the frozen part ran (only ECO files and records
