@@ -14,9 +14,9 @@ SRAMs, an AXI4-Lite register port and three clocks.
 The RTL is frozen at commit 77b4b8e, which clears the ready and valid flops of the register
 and coefficient ports asynchronously with the synchronized reset, so that each port closes
 one edge before the logic behind it is reset (specification, section Resets). The block
-with that RTL is not signed off yet: run 27 (runs/r27_port_reset_rebuild.rst) is building
-it, and its route stage has stopped in its first repair round after detailed routing had
-ended clean (runs/r27_port_reset_rebuild.rst). Every layout figure below belongs to the previous RTL (commit
+with that RTL is not signed off yet. Run 27 (runs/r27_port_reset_rebuild.rst) routed it
+with no router violation, and its route stage stopped in its first repair round, so no
+final database exists yet. Every layout figure below belongs to the previous RTL (commit
 758c321), which differs only in those six flops. The bench figures hold for both RTLs
 (a CI run on a clean clone of beeaac9: bench 76 cycles a row and 39,343 a solve, coverage
 98.6% of lines and 98.0% of branches, mutants 30 of 30 and 17 of 20).
@@ -71,12 +71,12 @@ bit-exact model and float64 accuracy study; schedule generator; full RTL, frozen
 self-checking testbench (twelve runs, every coefficient bit-exact against the model, and
 the ports closed from the third edge of a reset at random phases);
 constraints by mode; flow from synthesis through detailed routing with 16 scan chains,
-antenna repair, fill, GDS and hand-off views; sign-off of the frozen block by one `make
+antenna repair, fill, GDS and hand-off views; sign-off of the frozen block of the previous RTL (758c321) by one `make
 signoff` from a clean clone (run 23 at 7251bc1: SIGNOFF PASS, 30 checks, own checks
 passed; the same database as run 19's, which had been resumed at later commits);
 kit-update views; the project's own checks (scan shift,
 four-state reset simulation and the targets that signoff does not measure); CI with
-coverage, about 8 minutes on a clean clone (453 s measured at reduced thread counts).
+coverage, about 13 minutes on a clean clone at reduced thread counts (784 s at beeaac9).
 
 Open (signoff/pending lists each sign-off miss with its figure):
 
