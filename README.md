@@ -133,6 +133,11 @@ Open (signoff/pending lists each sign-off miss with its figure):
   clock nets with long detours (run 25: 35 mm more wire than run 22 after the same round's
   first pass, u_cap_obs0 B_CLK lead -1.876 ns, setup -3.246 ns). The repair is one session
   again, as in run 22, since d60df8d; that version has not run yet.
+- port_reset resets the coefficient port only at tap 0 of a stalled set, with no set
+  waiting behind it, and holds test_mode high only through reset entry. A mutant draw with
+  `--seed 2` caught 25 of 30 (the bar is 85%). Its survivors include mutant 101, a lost
+  reset on commit-state flops in fpe_backsub. The default draw, which sign-off and CI use,
+  caught 30 of 30.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
 - The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
