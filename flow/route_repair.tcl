@@ -426,7 +426,11 @@ proc repair_routed_antennas {rounds} {
       restore_antenna_limits $limits
       break
     }
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin $route_antenna_margin
+    # repair_antennas sets the global router's congestion flag from its own arguments. On
+    # detailed wires the router's grid reads the overflow that the detailed router has
+    # already cleared, and without the flag its guides are marked congested, which stops
+    # the detailed router with DRT-0352 (run 27, fourth start of the route stage).
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin $route_antenna_margin -allow_congestion
     restore_antenna_limits $limits
     global_connect
     detailed_route -output_drc $reports/route_antenna_drc.rpt -droute_end_iter 64 -verbose 1
@@ -759,7 +763,8 @@ proc repair_antennas_to_margin {tag rounds} {
     incr repaired $violations
     set before [instance_states]
     global_route -start_incremental
-    repair_antennas $antenna_diode -iterations 3
+    # -allow_congestion as in repair_routed_antennas (DRT-0352)
+    repair_antennas $antenna_diode -iterations 3 -allow_congestion
     restore_antenna_limits $limits
     legalize_changed $before
     check_placement -verbose
