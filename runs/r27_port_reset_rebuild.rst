@@ -4,7 +4,10 @@ Run 27: rebuild of the frozen block with the port reset change
 Run 27 builds the frozen block again from its RTL at 77b4b8e, in which the ready and valid
 flops of the register port and of the coefficient port are cleared asynchronously by the
 synchronized reset (specification, section Resets). It ran in a fresh clone with an empty
-build folder, ``make views FLOW_THREADS=12``, started at 15:06 UTC on 28 December.
+build folder, ``make views FLOW_THREADS=12``, started at 15:06 UTC on 28 December. Its
+route stage stopped four times, each time on a fault of the flow's scripts, and its fifth
+start at ce131da ran through the views. ``signoff run signoff/fpe.toml -j 11 --record`` then
+ended SIGNOFF PASS with 29 checks, and the own checks passed (see the end of this record).
 
 Checkout and resumptions
 ------------------------
@@ -31,6 +34,15 @@ Checkout and resumptions
      - 8fc8d27
      - The route stage again, with fanout reported before it is counted. It stopped at
        20:46 with DRT-0352.
+   * - 21:04
+     - ce131da
+     - The route stage again, with ``-allow_congestion`` on the antenna rounds after detailed
+       routing. It wrote route.odb at 22:12, and make ran the repair, antenna and finish
+       stages, the GDS and the views, and ended at 22:55.
+   * - 23:35
+     - ce131da
+     - ``signoff run signoff/fpe.toml -j 11 --record`` and ``make own-checks`` in the same
+       clone, side by side. Sign-off ended at 00:14 on 29 December.
 
 The commits between 77b4b8e and f250e15 change the testbench, design.json's bench list,
 the documents and the route stage's scripts. Synthesis reads only the file list of
@@ -155,9 +167,135 @@ them there is read from the message, not from the router's code. The next start 
 carry ``-allow_congestion`` through the antenna round, or route the diodes without a
 congested global routing, before the route stage can end.
 
-Not yet read
-------------
+Fifth start: the route stage to its end
+---------------------------------------
 
-route.odb was not written, so the repair, antenna and finish stages, the views, the
-sign-off command and the own checks of this RTL have not run. route_detailed.odb stands,
-and the next start of the route stage reads it.
+``repair_antennas`` sets the global router's congestion flag from its own arguments, so
+the flag that the round's ``global_route -end_incremental -allow_congestion`` had set was
+cleared there, and the guides that it wrote over the round's overflow were marked
+congested. ce131da passes ``-allow_congestion`` to both antenna repairs that run on
+detailed wires (flow/route_repair.tcl). The global-route and route_detailed stages call
+neither of them, so their stamps were dated at the epoch again, and make went on from the
+route stage.
+
+The fifth start found 357, 8 and 0 nets over 90% of the antenna limit on the detailed
+wires, read the same first extraction as the fourth (setup -0.942 ns at clk_cap, hold
+-0.032 ns) and ran the same first resize round. The antenna round after it found 24 nets
+and routed their diodes clean. The second extraction read::
+
+    repair: route_extracted_1 on extraction, worst setup 0.104 ns, worst hold -0.032 ns
+    route: route_extracted_1, 14 port register clocks beyond 0.45 ns, 44 slew, capacitance and fanout violations
+    route_extracted_1: slow clk_cap port_register_offset 0.626 OUTSIDE 0.500 u_capture.beat_data[29]$_DFF_P_/CLK
+
+The second round resized 6 drivers and moved the clock buffers of beat_data[16] to [31]
+one level up the clk_cap tree, and the stage wrote route.odb after 4,322 s.
+
+Repair and antenna stages
+-------------------------
+
+The repair stage (2,062 s) read on its rounds::
+
+    repair: round 0, setup 0.110 ns, hold -0.242 ns, 0 slew and capacitance violations, 18 port register clocks outside their window, 1 memory clock pins too early or late with a delay to remove
+    repair: round 1, setup 0.112 ns, hold -0.017 ns, 6 slew and capacitance violations, 30 port register clocks outside their window, 0 memory clock pins too early or late with a delay to remove
+    repair: round 2, setup -0.128 ns, hold -0.669 ns, 1 slew and capacitance violations, 0 port register clocks outside their window, 1 memory clock pins too early or late with a delay to remove
+    repair: repair_2 on extraction, worst setup 0.113 ns, worst hold 0.037 ns
+
+Rounds 0 and 1 took two of the three clock buffers of beat_data[16] to [31] up to the
+root of the clk_cap register tree (clknet_0_clk_cap_regs) and the third to the level below
+it, which brought every clk_cap port register into its window. Round 2 removed three memory clock delay buffers. The antenna stage (191 s)
+found nothing over the margin and read setup +0.113 ns, hold +0.037 ns and no slew or
+capacitance violation, so it kept the database. The finish stage placed 78,640 cells
+without fill (149,046 fill cells) at 61.2% utilization.
+
+Why those port registers came late
+----------------------------------
+
+A session on route.odb with the repair stage's first extraction (repair_routed) read the
+clock paths of the clk_cap port registers. The capture registers of cap_data[16] to [31]
+sit at y = 490 to 520 um, while the clk_cap tree's buffers sit at y = 1,013 to 1,140 um.
+Each group of eight is clocked by a buffer beside it (clock_split_global_035527,
+clock_split_global_135528, clock_split_cts_11034445), at the end of an unrepeated wire from a driver
+530 to 610 um away (Manhattan distance between the cells). At the slow corner that wire gave 0.56 to 0.70 ns of delay
+and 1.18 to 1.47 ns of slew at the buffer's input, and the registers came 0.47 to 0.84 ns
+after the clock's mean. Taking those buffers up the tree lengthens the wire, and the
+registers came into the window here only once the buffers hung from the top two levels
+of the tree. Sign-off's worst setup path ends at one of them (cap_data[19] to
+beat_data[19], +0.044 ns). In sign-off's report the data passes three hold delay cells
+(sg13g2_dlygate4sd3_1, 2.43 ns together), and the register's clock arrives 0.79 ns after
+the root's output, through clock_split_global_135528 at the end of its long wire.
+
+A repeater halfway along each such wire was tried in that session only, on the wire
+estimate of the new nets: it put every clk_cap port register within 0.25 ns of the mean
+before any move, with clk_cap setup at -0.020 ns before repair. It was not run through
+routing, and the flow does not contain it.
+
+Sign-off
+--------
+
+``signoff run signoff/fpe.toml -j 11 --record`` in the clone at ce131da (39 minutes)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        5 of 5 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          22 of 22 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS fpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+runs/signoff.csv now holds this run's figures (``--record``). Figures from
+build/signoff/fpe/report.json:
+
+- setup +0.044 ns at the slow corner (cap_data[19] to u_capture.beat_data[19]); the next
+  corner's worst is +1.382 ns (typical);
+- hold +0.074 ns at the fast corner (u_vectoring.r_new[24] to g_cell[1]'s B_DIN[24]),
+  +0.171 ns at the slow corner;
+- port registers against their clock's mean, slow corner: clk_core 0.213, clk_cap 0.278,
+  clk_axi 0.075 ns (window 0.5 ns); no port register outside at any corner;
+- clock slew 83.8 ps at the typical corner (limit 150); worst data slew 0.530 ns at
+  u_cap_obs1 B_ADDR[2] against 0.595; worst capacitance 298.7 fF against 300;
+- 60,229 synthesized cells (60,213 counted by ``size``), 78,640 placed, cell area
+  1,192,845 um2, utilization 61.2%, wire 6.59 m, router violations 0;
+- power 101.9 mW on the workload (typical corner), IR drop 0.094% on VDD and 0.085% on VSS;
+- DRC: 862 rules of the kit's deck, no marker (density not run); LVS 11 of 11 with the
+  SRAMs as black boxes.
+
+Own checks
+----------
+
+``make own-checks`` on the same database and GDS passed: scan shift on all 16 chains (6,936
+flops), four-state reset simulation of the RTL and the netlist (6,691 checks each, none
+unknown), and 13 targets. Its clock figures at the slow corner on the views' extraction:
+register spread clk_core 0.817 ns, clk_cap 0.751 ns, clk_axi 0.113 ns; SRAM clock leads
+0.383 to 0.717 ns on all 12 pins (target 0.50 +- 0.25 ns).
+
+Stage times (12 threads)::
+
+    route 4321.72 s
+    repair 2061.74 s
+    antennas 190.79 s
+    finish 7.56 s
+
+The layout picture is runs/r27_routed.png (written by the finish stage).

@@ -349,17 +349,18 @@ fast corner. Each run that decided something has a record beside this table.
      - not read
      - r26_eco_tap_move.rst
    * - 27
-     - 77b4b8e to 8fc8d27, the frozen block with the port reset change, fresh clone, 12 threads
-     - route stage stopped in its first resize round with GRT-0116 after detailed routing ended clean; the new route stage from route_detailed.odb crashed once in the fanout count, then stopped with DRT-0352 after the first round's antenna diodes
-     - +0.304 at global routing, -0.942 (clk_cap) at the first extraction of the split stage
-     - -25.45 at that extraction
-     - +0.100 at global routing, -0.032 at that extraction
-     - 0 (global routing); congested in the first round's incremental routing
-     - 0 (router, before the antenna rounds)
-     - not read yet
-     - not read yet
+     - 77b4b8e to ce131da, the frozen block with the port reset change, fresh clone, 12 threads; sign-off at -j 11
+     - SIGNOFF PASS (29 checks, --record) and own checks passed, after four stops of the route stage (unset tag, GRT-0116, an OpenSTA crash, DRT-0352), each fixed in the flow's scripts
+     - +0.044 (sign-off, slow corner, worst path at clk_cap; clk_core +0.113 in the flow)
+     - 0.00
+     - +0.074
+     - 0 (global routing); congestion in the first resize round's incremental routing, cleared by the detailed router
+     - 0 (router)
+     - 78,640 placed
+     - 1,192,845
      - r27_port_reset_rebuild.rst
 
-runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 19's
+runs/signoff.csv is written by ``signoff run --record`` on a whole run. It holds run 27's
 figures: its final database, signed off whole with
-`signoff run signoff/fpe.toml -j 8 --record` (SIGNOFF PASS; runs/r19_rebuild.rst).
+`signoff run signoff/fpe.toml -j 11 --record` at ce131da (SIGNOFF PASS;
+runs/r27_port_reset_rebuild.rst).
