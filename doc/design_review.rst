@@ -8,10 +8,10 @@ area, timing and power budgets. Rows DR1 to DR11 come from the first review of
 the architecture, and R1 to R5 from a second pass over the clocking, the
 resets and the kit update. Every fix below is in the specification, and each
 row names the test or run that must show it. The top-level testbench runs
-named here pass. The frozen block of the previous RTL (758c321) ended SIGNOFF PASS on run
-23, one ``make signoff`` from a clean clone (the same database as run 19's). The block of
-the current RTL (77b4b8e, the port reset change) is being rebuilt on run 27 and is not yet
-signed off, and the kit-update ECO has not been signed off (R5).
+named here pass. The frozen block of the current RTL (77b4b8e) ended SIGNOFF PASS on run
+27, built from a clean clone with the flow of ce131da (setup +0.044 ns at the slow corner,
+hold +0.074 ns at the fast corner). The kit-update ECO has not been signed off (R5), and
+its runs so far took the previous RTL's block (758c321, run 19).
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +194,11 @@ signed off, and the kit-update ECO has not been signed off (R5).
        in two sessions and their first round routed clock nets with long
        detours (setup -2.045 and -3.246 ns); the ECO's repair is one session
        again, with its own SRAM clock delay removal, and has not run in that
-       form. The ECO is not signed off.
+       form. Run 27, the block of the current RTL, signed off at +0.044 ns,
+       far under the reserve, and no ECO has run on it. The ECO is not
+       signed off.
      - Run 6 (runs/r06_kit_update_trial.rst); runs 20, 21, 22, 24 and 25
        (runs/r20_eco_incremental_trial.rst, runs/r21_eco_guides_trial.rst,
        runs/r22_eco_on_run19.rst, runs/r24_eco_memory_clock.rst,
-       runs/r25_eco_delay_removal.rst)
+       runs/r25_eco_delay_removal.rst); run 27
+       (runs/r27_port_reset_rebuild.rst)

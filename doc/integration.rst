@@ -12,12 +12,10 @@ the register map and the protocols are specified in the interface document.
 
 The block is handed over twice, as the frozen block and again as the database
 of the kit-update ECO (see `Hand-off views`_). Measured figures in these notes
-come from run 19, the rebuild of the frozen block from a clean clone, signed
-off at commit b4cdc70, with the RTL of 758c321. The current RTL (77b4b8e) changes
-only the reset of six port flops, and its layout (run 27) has not yet been
-signed off, so these figures will be read again from it. Release 1.0's run (run 23, one ``make signoff`` from a clean clone at
-7251bc1) built the same final database and netlist, byte for byte, and signed them off
-again with the same figures.
+come from run 27, the build of the frozen block of RTL 77b4b8e from a clean clone
+with the flow of commit ce131da, signed off by the sign-off command. The ECO's
+runs so far took the final database of the previous RTL's block (758c321, run 19),
+and none has taken run 27's.
 
 Clocks
 ======
@@ -161,7 +159,7 @@ samples cap_credit late. Its logic and the chip's routing of the link must
 fit the 6.5 ns outside share, because the block keeps only 3.2 ns from the
 pin to its first flop.
 
-Run 19's sign-off read the following mean arrivals of each clock at its
+Run 27's sign-off read the following mean arrivals of each clock at its
 registers, measured from the clock pin (the mean over the register clock pins
 that its timing analysis lists for each corner). The timing models give the earliest
 and latest arrival of each tree instead of the mean.
@@ -175,17 +173,17 @@ and latest arrival of each tree instead of the mean.
      - Typical
      - Fast
    * - clk_core
-     - 2.768 ns
-     - 1.762 ns
-     - 1.199 ns
+     - 2.967 ns
+     - 1.900 ns
+     - 1.301 ns
    * - clk_axi
-     - 2.891 ns
-     - 1.794 ns
-     - 1.199 ns
+     - 2.931 ns
+     - 1.824 ns
+     - 1.223 ns
    * - clk_cap
-     - 1.589 ns
-     - 1.026 ns
-     - 0.707 ns
+     - 1.658 ns
+     - 1.081 ns
+     - 0.750 ns
 
 Scan and test
 =============
@@ -238,39 +236,41 @@ from the south-west corner of the die.
      - s_axi_* (112 pins), irq, clk_core, clk_axi, rst_core_n, rst_axi_n
      - Metal2
      - 117
-     - x 780.48 to 1416.96 um
+     - x 838.08 to 1416.96 um
    * - East
      - coef_valid, coef_ready, coef_data[31:0]
      - Metal3
      - 34
-     - y 760.20 to 872.76 um
+     - y 806.40 to 859.32 um
    * - South
      - scan_en, test_mode, scan_in[15:0], scan_out[15:0]
      - Metal2
      - 34
-     - x 713.28 to 1071.36 um
+     - x 713.28 to 1056.00 um
    * - Whole block
      - VDD, VSS
      - TopMetal1
      - 42, 43
      - Straps across the block (see `Power grid`_)
 
-The edges, layers, counts and positions were read from run 19's final
-database, and its abstract lists the same 223 pins (counted, not compared
-shape by shape). Adjacent pins are at least 0.84 um apart on Metal3
-and 0.96 um on Metal2. clk_cap sits about 230 um north of the capture link
+The edges, layers, counts and positions were read from run 27's final
+database (221 signal pins, and the VDD and VSS straps). The flow places the
+pins on their edges at each run, so their positions belong to the database;
+run 19's east, north and south pins lay elsewhere on the same edges. Run 27's
+abstract was not compared with the database pin by pin. Adjacent pins are at least 0.84 um apart on Metal3
+and 0.96 um on Metal2. clk_cap sits about 240 um north of the capture link
 pins.
 
 The ECO must keep the ports, the pin shapes, their order and the outline of
 the frozen database. Its sign-off compares them with the frozen database. That
 comparison passed on run 13, the ECO of run 11, and has not yet run on an ECO
-of run 19.
+of run 19 or run 27.
 
 Power grid
 ==========
 
 The grid is planned in the specification (section Power grid). As built in
-run 19 it has the following layers.
+run 27 it has the following layers.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ run 19 it has the following layers.
      - Not used by the block
 
 The SRAMs' VDD! and VDDARRAY! pins join VDD inside the block, and VSS! joins
-VSS. Run 19's sign-off found no TopMetal1 or TopMetal2 signal wire.
+VSS. Run 27's sign-off found no signal wire above Metal5.
 
 You connect the block from the chip's TopMetal2 straps. TopMetal2 is the
 kit's horizontal layer, so the chip's straps run east-west across the block
@@ -321,8 +321,8 @@ IR drop
 The specification's limit is a static drop of 2% of the supply on each rail,
 measured from the block's TopMetal1 pins. The drops of the block and the chip
 add, so this limit is the block's share and the chip's drop to the pins comes
-on top of it. Run 19's sign-off read the following. The analysis was
-static at 1.2 V, with the workload's 101.1 mW at the typical corner and ideal
+on top of it. Run 27's sign-off read the following. The analysis was
+static at 1.2 V, with the workload's 101.9 mW at the typical corner and ideal
 supplies on every TopMetal1 strap over its whole length.
 
 .. list-table::
@@ -333,11 +333,11 @@ supplies on every TopMetal1 strap over its whole length.
      - Worst drop
      - Share of the 2% limit used
    * - VDD
-     - 1.01 mV (0.084%)
-     - 4.2%
+     - 1.13 mV (0.094%)
+     - 4.7%
    * - VSS
-     - 0.912 mV (0.076%)
-     - 3.8%
+     - 1.02 mV (0.085%)
+     - 4.2%
 
 The drop along a TopMetal1 strap between the chip's vias is not in these
 figures, so it counts in the chip's share. The switching activity came from a
@@ -348,7 +348,7 @@ Left to the chip
 ================
 
 The block has filler cells in its rows but no fill shapes on any layer, and
-run 19's sign-off did not run the kit's density rules. Its DRC ran 862 rules
+run 27's sign-off did not run the kit's density rules. Its DRC ran 862 rules
 of the kit's deck with no violation and with density left out. The chip's fill
 must therefore cover the block's area on every layer that the density rules
 check, and the chip's density check must include it. The block's parasitics
@@ -428,7 +428,7 @@ stage before it whose inputs have changed, from synthesis onwards.
      - ``make signoff-frozen``
      - ``make signoff-eco``
    * - Status
-     - Run 19, signed off
+     - Run 27, signed off
      - Not built, not signed off
 
 One file can also be built by its path, for example
@@ -465,7 +465,7 @@ rules. The SRAM views and the cell layouts are the installed kit's, which the
 update does not change. ``make eco-banned`` fails on any banned instance in
 the ECO's final database or netlist.
 
-The frozen views of run 19 were built by make from its final database, and
-their GDS is the one that run 19's sign-off read. No ECO has yet been taken to
-a final database from run 19, and the one ECO that reached GDS (run 13, on run
+The frozen views of run 27 were built by make from its final database, and
+their GDS is the one that run 27's sign-off read. No ECO has yet been taken to
+a final database from run 19 or run 27, and the one ECO that reached GDS (run 13, on run
 11) built no views.

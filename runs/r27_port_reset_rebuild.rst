@@ -224,6 +224,11 @@ beat_data[19], +0.044 ns). In sign-off's report the data passes three hold delay
 (sg13g2_dlygate4sd3_1, 2.43 ns together), and the register's clock arrives 0.79 ns after
 the root's output, through clock_split_global_135528 at the end of its long wire.
 
+A session on the final database with the views' extraction read 0.949 ns of slew at the
+inputs of clock_split_global_035527 and clock_split_global_135528 (driven from
+clkbuf_0_clk_cap_regs, 787 and 793 um away) and 0.535 ns at clock_split_cts_11034445
+(from clkbuf_1_0_0_clk_cap_regs, 654 um away), at the slow corner.
+
 A repeater halfway along each such wire was tried in that session only, on the wire
 estimate of the new nets: it put every clk_cap port register within 0.25 ns of the mean
 before any move, with clk_cap setup at -0.020 ns before repair. It was not run through

@@ -7,55 +7,48 @@ SRAM, solves for the coefficients in a short floating format and sends them over
 valid/ready port. It is one flat block on IHP SG13G2 at 118 MHz with six two-port
 SRAMs, an AXI4-Lite register port and three clocks.
 
-![routed layout](runs/r19_routed.png)
+![routed layout](runs/r27_routed.png)
 
 ## Targets and measured results
 
-The RTL is frozen at commit 77b4b8e, which clears the ready and valid flops of the register
-and coefficient ports asynchronously with the synchronized reset, so that each port closes
-one edge before the logic behind it is reset (specification, section Resets). The block
-with that RTL is not signed off yet. Run 27 (runs/r27_port_reset_rebuild.rst) routed it
-with no router violation, and its route stage stopped in its first repair round, so no
-final database exists yet. Every layout figure below belongs to the previous RTL (commit
-758c321), which differs only in those six flops. The bench figures hold for both RTLs
-(a CI run on a clean clone of beeaac9: bench 76 cycles a row and 39,343 a solve, coverage
-98.6% of lines and 98.0% of branches, mutants 30 of 30 and 17 of 20).
+The RTL is frozen at commit 77b4b8e. The frozen block is signed off on run 27
+(runs/r27_port_reset_rebuild.rst): a fresh clone with an empty build folder, built by
+`make views FLOW_THREADS=12` with the flow of commit ce131da (the route stage's earlier
+starts stopped on faults of its scripts, each fixed before ce131da), then
+`signoff run signoff/fpe.toml -j 11 --record`: SIGNOFF PASS with 29 checks, and
+`make own-checks` passed on the same database. runs/signoff.csv holds run 27's figures.
+Every figure in the frozen column below comes from run 27.
 
-The previous RTL's block is signed off on run 23 (runs/r23_release_1_0.rst), release 1.0's run:
-one `make signoff` from a fresh clone of commit 7251bc1 with an empty build folder, at 8
-threads, took the frozen RTL to GDS and views and ended SIGNOFF PASS with 30 checks on
-signoff/fpe.toml, and the own checks passed. Its final database and netlist are byte for
-byte those of run 19 (runs/r19_rebuild.rst, b4cdc70, SIGNOFF PASS with 29 checks), a
-rebuild that had been resumed at later commits, so every frozen figure below is the same
-in both; runs/signoff.csv holds run 19's record. The kit-update ECO is not signed off: run
-23's ECO part has not run yet, and the figures below come from run 22, the ECO on run 19's
-final database (runs/r22_eco_on_run19.rst), on the flow's own extraction, before repair and
-after the first resize round; the sign-off command has not run on it yet.
+The kit-update ECO is not signed off. Its runs so far (runs 22 to 26) took the final
+database of run 19, the previous RTL's block (758c321, signed off on runs 19 and 23), and
+it has not run on run 27's database. The ECO column gives run 22's figures, on the flow's
+own extraction, before repair and after the first resize round; the sign-off command has
+not run on it.
 
-| Target | Specification | Frozen block of RTL 758c321, run 23 (7251bc1), same as run 19 (b4cdc70) | Kit-update ECO on run 19's database, run 22 (b8cfeec) | Source |
+| Target | Specification | Frozen block, RTL 77b4b8e, run 27 (ce131da) | Kit-update ECO on run 19's database (RTL 758c321), run 22 (b8cfeec) | Source |
 |---|---|---|---|---|
-| Row throughput | at most 76 cycles a row | 76 | same RTL | bench, run 19's whole sign-off |
-| 512-row solve | under 40,000 cycles | 39,343 | same RTL | same |
-| Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | same RTL | scripts/check_targets.tcl |
-| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.315 ns (clk_core, u_regressor.landing_bank[2] to row_x[17]), under the reserve | before repair: -1.107 ns, TNS -13.80 ns, a loss of 1.326 ns on the flow's own extraction (+0.219 to -1.107); -0.115 ns after the first resize round, -0.364 ns (TNS -2.50 ns) after the second | runs 23 and 19, sign-off; runs/r22_eco_on_run19.rst |
-| Hold, extracted | met at every corner | +0.098 ns at the fast corner (u_capture.fwd_write_data[23] to u_cap_fwd0 A_DIN[23]) | before repair +0.052 ns; after the first round -0.247 ns at clk_cap (u_cap_obs1 inputs) | same |
-| Slew and capacitance | within Liberty and SDC limits | within (worst 299.5 fF against 300); clock slew 117.3 ps against 150 | not measured after repair | runs 23 and 19, sign-off |
-| Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.225, clk_cap 0.399, clk_axi 0.058 ns | before repair: clk_core 0.322, clk_cap 0.490, clk_axi 0.050 ns (flow's figures) | same |
-| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.449 to 0.722 ns on all 12 pins | before repair 0.401 to 0.738 ns; after the first round 0.007 ns (u_cap_obs0 B_CLK) and -0.155 ns (u_cap_obs1 A_CLK), outside, from slew buffers at the pins | `make own-checks`, runs 23 and 19 |
-| Clock register spread (own check, slow corner) | no target | clk_core 0.825, clk_cap 0.761, clk_axi 0.097 ns (run 17: 1.17, 0.60, 0.10) | before repair: clk_core 0.937, clk_cap 0.896 ns (flow's figures) | `make own-checks`, runs 23 and 19 |
-| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | routed clean after 28 violations left by the route stage; DRC and LVS not run yet | runs 23 and 19, sign-off |
-| Power and IR drop | within 2% per rail | 101.1 mW; 0.084% (VDD) | not run | runs 23 and 19 |
-| Banned cells after the update | none | 13,850 in the frozen database (by design) | checked by `make eco-banned` | eco/check_banned.tcl |
-| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | same RTL | runs 23 and 19 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | same RTL | runs 23 and 19 |
-| Crossings, structure, equivalence, gate-level bench | pass | pass; bench 22 of 22 | not run | runs 23 and 19 |
-| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains; 13 targets) | not run | `make own-checks`, runs 23 and 19 |
-| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,211 synthesized, 78,213 placed without fill | | runs 23 and 19, `signoff` size |
-| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.0% final | kept | runs 23 and 19 |
-| Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | same RTL | model/accuracy.txt |
+| Row throughput | at most 76 cycles a row | 76 | same schedule | bench, run 27's sign-off |
+| 512-row solve | under 40,000 cycles | 39,343 | same schedule | same |
+| Diagonal step | at most 13 cycles | 13 on all 15 steps, asserted in the RTL | same schedule | scripts/check_targets.tcl, run 27 |
+| Setup, extracted, slow corner | met, with about 0.4 ns reserve for the kit update | +0.044 ns (clk_cap, cap_data[19] to u_capture.beat_data[19]), far under the reserve; +1.382 ns at the typical corner | before repair: -1.107 ns, TNS -13.80 ns, a loss of 1.326 ns on the flow's own extraction (+0.219 to -1.107); -0.115 ns after the first resize round, -0.364 ns (TNS -2.50 ns) after the second | run 27, sign-off; runs/r22_eco_on_run19.rst |
+| Hold, extracted | met at every corner | +0.074 ns at the fast corner (u_vectoring.r_new[24] to g_cell[1] B_DIN[24]), +0.171 ns at the slow corner | before repair +0.052 ns; after the first round -0.247 ns at clk_cap (u_cap_obs1 inputs) | same |
+| Slew and capacitance | within Liberty and SDC limits | within (worst 298.7 fF against 300; worst data slew 0.530 ns at u_cap_obs1 B_ADDR[2] against 0.595); clock slew 83.8 ps against 150 | not measured after repair | run 27, sign-off |
+| Port registers against the mean clock arrival | within 0.5 ns | clk_core 0.213, clk_cap 0.278, clk_axi 0.075 ns (slow corner; no register outside at any corner) | before repair: clk_core 0.322, clk_cap 0.490, clk_axi 0.050 ns (flow's figures) | same |
+| SRAM clock lead on the registers' mean | about 0.5 ns, checked as 0.5 +- 0.25 ns per pin | 0.383 to 0.717 ns on all 12 pins | before repair 0.401 to 0.738 ns; after the first round 0.007 ns (u_cap_obs0 B_CLK) and -0.155 ns (u_cap_obs1 A_CLK), outside, from slew buffers at the pins | `make own-checks`, run 27 |
+| Clock register spread (own check, slow corner) | no target | clk_core 0.817, clk_cap 0.751, clk_axi 0.113 ns | before repair: clk_core 0.937, clk_cap 0.896 ns (flow's figures) | `make own-checks`, run 27 |
+| Routing, DRC, antennas, LVS | clean | router 0; kit DRC deck 3 of 3 (862 rules, density not checked); antennas pass; LVS 11 of 11 (SRAMs as black boxes) | routed clean after 28 violations left by the route stage; DRC and LVS not run yet | run 27, sign-off |
+| Power and IR drop | within 2% per rail | 101.9 mW on the workload; 0.094% (VDD), 0.085% (VSS) | not run | run 27, sign-off |
+| Banned cells after the update | none | not counted on run 27's database (run 19's had 13,850, by design) | checked by `make eco-banned` | eco/check_banned.tcl |
+| Coverage | 90% of lines and branches | 98.6% lines, 98.0% branches | RTL 758c321: 98.5% lines, 97.7% branches (runs 19 and 23) | run 27, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | RTL 758c321: 30 of 30, 17 of 20 (runs 19 and 23) | run 27, sign-off |
+| Crossings, structure, equivalence, gate-level bench | pass | pass; gate-level bench 24 of 24 | not run | run 27, sign-off |
+| Scan shift, four-state reset, targets signoff does not measure | pass | pass (16 chains, 6,936 flops; 13 targets) | not run | `make own-checks`, run 27 |
+| Placed cells | about 32,000 planned; synthesized at most 1.5 x 64,000 | 60,229 synthesized (60,213 as sign-off counts them), 78,640 placed without fill | | run 27, sign-off |
+| Outline | 1.4:1 at a starting utilization of 53%, fixed at RTL freeze | die 2148.00 x 1538.46 um (3,304,612 um2), 53.0% at floorplan, 61.2% final | kept | run 27 |
+| Coefficient accuracy against float64 | none stated | -73.5 dB on the workload | same | model/accuracy.txt |
 
-The frozen design synthesizes to 60,211 logic cells and places 78,213 cells without fill
-(run 19), against the planned 32,000. Each of the fifteen radix-4 Booth multipliers maps
+The frozen design synthesizes to 60,229 cells and places 78,640 cells without fill
+(run 27), against the planned 32,000. Each of the fifteen radix-4 Booth multipliers maps
 to about 2,400 cells. Two rotation cells stay, because they carry the sixth SRAM and the
 76-cycle row.
 
@@ -67,44 +60,39 @@ kit's (revision 0.1.4), whose pin capacitance ranges differ.
 ## Status
 
 Closed: specification, interface and integration documents with the review table;
-bit-exact model and float64 accuracy study; schedule generator; full RTL, frozen;
-self-checking testbench (twelve runs, every coefficient bit-exact against the model, and
-the ports closed from the third edge of a reset at random phases);
-constraints by mode; flow from synthesis through detailed routing with 16 scan chains,
-antenna repair, fill, GDS and hand-off views; sign-off of the frozen block of the previous RTL (758c321) by one `make
-signoff` from a clean clone (run 23 at 7251bc1: SIGNOFF PASS, 30 checks, own checks
-passed; the same database as run 19's, which had been resumed at later commits);
-kit-update views; the project's own checks (scan shift,
-four-state reset simulation and the targets that signoff does not measure); CI with
-coverage, about 13 minutes on a clean clone at reduced thread counts (784 s at beeaac9).
+bit-exact model and float64 accuracy study; schedule generator; full RTL, frozen at
+77b4b8e; self-checking testbench (twelve runs, every coefficient bit-exact against the
+model, and the ports closed from the third edge of a reset at random phases); constraints
+by mode; flow from synthesis through detailed routing with 16 scan chains, antenna repair,
+fill, GDS and hand-off views; sign-off of the frozen block of 77b4b8e on run 27 (flow at
+ce131da: SIGNOFF PASS, 29 checks, own checks passed); kit-update views; the project's own
+checks (scan shift, four-state reset simulation and the targets that signoff does not
+measure); CI with coverage, about 13 minutes on a clean clone at reduced thread counts
+(784 s at beeaac9).
 
-Open (signoff/pending lists each sign-off miss with its figure):
+Open (signoff/pending lists each sign-off miss of the kit-update ECO with its figure):
 
-- The frozen block with the RTL of 77b4b8e is not signed off. Run 27 built it to its
-  detailed routing with no router violation (setup +0.304 ns before detailed routing). Its
-  first extraction read setup -0.983 ns at clk_cap and -0.548 ns at clk_core, with 14
-  clk_cap port registers beyond 0.45 ns of their clock's mean, and the first resize round's
-  incremental global routing ended with congestion (GRT-0116), which stopped the stage.
-  The routed rounds now hand such overflow to the detailed router (6e39f23), and the route
-  stage is split at detailed routing (f250e15). From route_detailed.odb the detailed
-  router cleared the first round's overflow, and the antenna round after it stopped with
-  DRT-0352 (congested guides). The route stage's end, the repair, views, sign-off and own
-  checks are still to run.
-
-- Release 1.0's run (run 23) has signed off the frozen part only. It started at 7251bc1,
-  and its checkout moved to 8ef5ec8 while the frozen part ran (only ECO files and records
-  differ). Its ECO part was stopped in the ECO's route stage to free the threads
-  for the ECO trials, runs 25 and 26, and resumes with `make signoff-eco` in the same clone.
-  The whole run is longer than one working period of the machine.
-- Setup on runs 23 and 19 is +0.315 ns, under the 0.4 ns reserve for the kit update, which the
-  ECO's own repair must answer. Hold is +0.098 ns at the fast corner, and the worst
-  capacitance 299.5 fF against 300.
-- Port registers of clk_cap depend on how each global routing routes the clk_cap tree.
-  Their leaf nets run about 520 um from the tree's last buffers near the clk_cap pin down
-  to the capture registers, across the busy west channel, where a detour moves them by
-  tenths of a nanosecond (runs/r18_tree_balance.rst). The route stage moves port
-  registers that leave their window.
-- The tree stage now inserts about 990 hold cells (run 15: 87), mostly on scan data
+- No release run exists for RTL 77b4b8e. Run 27 was built by `make views` and signed off
+  by the sign-off command and `make own-checks` run by hand in the same clone, not by one
+  `make signoff` from a clean clone. Release 1.0's run (run 23, 7251bc1) signed off the
+  previous RTL's frozen block, and its ECO part did not run to its end. A whole release
+  run, frozen part and ECO part, takes longer than one working period of the machine.
+- Setup on run 27 is +0.044 ns at the slow corner, far under the 0.4 ns reserve for the kit
+  update, which the ECO's own repair must answer. Hold is +0.074 ns at the fast corner,
+  and the worst capacitance 298.7 fF against 300.
+- The capture registers of cap_data[16] to [31] sit about 500 um below the clk_cap tree's
+  buffers, and their clock buffers sit beside them at the end of long unrepeated clock
+  wires. On run 27's routed database (route.odb) those wires gave 1.18 to 1.47 ns of slew
+  at the buffers' inputs at the slow corner, and the registers came 0.47 to 0.84 ns after
+  the clock's mean. The repair rounds brought them into the window by hanging those buffers
+  from the top two levels of the tree, which lengthens the wires: on the final database the
+  slew at those three buffers' inputs is 0.95, 0.95 and 0.54 ns at the slow corner, from
+  drivers 650 to 790 um away (views' extraction, read in a session of its own; sign-off's
+  clock slew at the registers, at the typical corner, is 83.8 ps against 150). Sign-off's worst setup
+  path ends at one of them (cap_data[19], whose input also carries three hold delay cells).
+  A repeater on each wire was tried only on wire estimates (runs/r27_port_reset_rebuild.rst)
+  and is not in the flow.
+- The tree stage inserts many hold cells (run 27: 848, run 19: about 990, run 15: 87), mostly on scan data
   inputs, because halving the spread gives more neighbouring chain flops a small positive
   skew.
 - The kit-update ECO is not signed off (signoff/pending keeps run 22's figures). Its script
@@ -140,7 +128,7 @@ Open (signoff/pending lists each sign-off miss with its figure):
   caught 30 of 30.
 - DRC density is not checked. The sign-off command runs the kit's density rules only when
   the configuration asks for them, and the block has no metal fill, which the chip adds.
-- The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on run 19). At the input
+- The kit's antenna deck read one place differently from OpenROAD in run 17 (not run on runs 19 or 27). At the input
   of place22667 (sg13g2_buf_4) the deck reads a cumulative ratio of 217.2 where OpenROAD
   reads 106.7 on the same wire, because the deck counts about half of the gate area that
   the cell's LEF gives (0.3146 um2). Sign-off's antenna check passes. The project's own
@@ -181,7 +169,7 @@ sign-off command (signoff/fpe.toml) and the own checks on the frozen block, and 
 `make signoff-eco`, which takes the routed design through the kit-update ECO (`make eco`,
 `make eco-views`, in `build/eco/`) and runs signoff/fpe_eco.toml, the own checks and the
 banned-instance check (`make eco-banned`) on it.
-The flow runs at `FLOW_THREADS` threads (8 unless set; run 19 used 10 through global routing and 11 after), and results repeat
+The flow runs at `FLOW_THREADS` threads (8 unless set; run 27 used 12), and results repeat
 exactly only at the same count. A stage is rebuilt only when the content of its inputs
 changes. The whole rebuild takes about eight hours. The documents are in `doc/`, the run
 records in `runs/`.
