@@ -67,8 +67,8 @@ by mode; flow from synthesis through detailed routing with 16 scan chains, anten
 fill, GDS and hand-off views; sign-off of the frozen block of 77b4b8e on run 27 (flow at
 ce131da: SIGNOFF PASS, 29 checks, own checks passed); kit-update views; the project's own
 checks (scan shift, four-state reset simulation and the targets that signoff does not
-measure); CI with coverage, about 13 minutes on a clean clone at reduced thread counts
-(784 s at beeaac9).
+measure); CI with coverage, 376 s on a clean clone of 01e08f4 at FLOW_THREADS 4 and
+signoff -j 8 (784 s at beeaac9 at FLOW_THREADS 2 and -j 3).
 
 Open (signoff/pending lists each sign-off miss of the kit-update ECO with its figure):
 
